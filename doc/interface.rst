@@ -198,7 +198,10 @@ the current port
 =================================== ===================================================
 
 A lock of the current port is released only with the last flit of a
-packet. A lock of any other port is released as soon as another partition
+packet. The owner decides at the issue of every packet's last flit, from the
+registered ``xb_wanted``, whether it keeps the lock, whatever ended the
+packet. A partition whose header queue is empty has no current port, so all
+its locks are released on demand. A lock of any other port is released as soon as another partition
 wants it. Every lock is therefore either used by a packet that completes
 or given up on demand, and no partition waits for a lock while holding a
 lock that another partition is waiting for.
@@ -220,8 +223,14 @@ port owned, fewer than four unused       one credit is forwarded to the owner at
 forwarded credits, a credit available    from the counter or, with the counter at zero, from a pulse registered in the same cycle
 pulse and forward at the same edge       the pulse is used by the forward and the counter does not change
 owner's flit captured                    one forwarded credit counts as used
-owner releases the port                  unused forwarded credits, less the one used by a flit released with, are added back to the counter
+owner releases the port                  no credit is forwarded at that edge, and the unused forwarded credits before it, less one when a flit is captured at the same edge, are added back to the counter
 ======================================== ==================================================
+
+``xb_grant``, ``xb_wanted`` and ``xb_credit`` pass through the same number
+of registers from the top's decision to the partition's issue logic, so a
+credit forwarded before a release reaches the partition before it can see
+its grant fall. A partition may send a flit at the edge after a credit pulse
+reaches its input register.
 
 A partition spends one credit per flit and sends a flit only with a credit
 that it holds for that port. It discards the credits that it holds for a
@@ -245,7 +254,8 @@ reset values.
 
 ``ret_link_up`` is low from the second edge after ``rst_n`` falls until
 the first cycle after the core leaves reset, and so low for at least 16
-cycles whatever the length of the reset. While it is low the return
+cycles whatever the length of the reset, counted from its first low
+cycle. While it is low the return
 network must send no credit pulse, must discard any partial packet from
 this block and takes back every credit that it had granted. It must stop
 every credit pulse that it launched before ``ret_link_up`` fell within 16
@@ -292,20 +302,20 @@ Word addresses are given. A read of an address not listed returns zero, and
 a write to it is ignored. RW fields are written as given, RO fields ignore
 writes, and W1C bits are cleared by writing one.
 
-================ ======= ===== ======= ========================================================
-Register         Address Bits  Reset   Description
-================ ======= ===== ======= ========================================================
-``ID``           0x00    31:0  0x43525001 Identification, RO.
-``CONTROL``      0x01    7:0   0xFF    Partition enable ``cfg_enable``, bit N for slice N, RW.
-``CLASS_ENABLE`` 0x02    3:0   0xF     Enables of zero, constant, delta8 and delta16, RW, common to all partitions.
-``MAX_FLITS``    0x03    3:0   10      Packet flit limit, RW. A write of zero stores one.
-``STATUS``       0x04    7:0   0xFF    Partition N holds no sector, RO.
-\                        11:8  0       Return port M has an owner, RO.
-``CREDIT_OVERFLOW`` 0x05 3:0   0       Credit counter of port M saturated, W1C.
-``CREDIT_COUNT``  0x08+M 5:0   0       Credit counter of return port M, RO.
-``SECTOR_COUNT``  0x10+N 31:0  0       Sectors accepted from slice N, RW, wraps.
-``FLIT_COUNT``    0x18+M 31:0  0       Flits sent on return port M, RW, wraps.
-================ ======= ===== ======= ========================================================
+=================== ======= ===== ========== ========================================================
+Register            Address Bits  Reset      Description
+=================== ======= ===== ========== ========================================================
+``ID``              0x00    31:0  0x43525001 Identification, RO.
+``CONTROL``         0x01    7:0   0xFF       Partition enable ``cfg_enable``, bit N for slice N, RW.
+``CLASS_ENABLE``    0x02    3:0   0xF        Enables of zero, constant, delta8 and delta16, RW, common to all partitions.
+``MAX_FLITS``       0x03    3:0   10         Packet flit limit, RW. A write of zero stores one.
+``STATUS``          0x04    7:0   0xFF       Partition N holds no sector, RO.
+\                           11:8  0          Return port M has an owner, RO.
+``CREDIT_OVERFLOW`` 0x05    3:0   0          Credit counter of port M saturated, W1C.
+``CREDIT_COUNT``    0x08+M  5:0   0          Credit counter of return port M, RO.
+``SECTOR_COUNT``    0x10+N  31:0  0          Sectors accepted from slice N, RW, wraps.
+``FLIT_COUNT``      0x18+M  31:0  0          Flits sent on return port M, RW, wraps.
+=================== ======= ===== ========== ========================================================
 
 A write takes effect at one ``clk`` edge, and a read samples at one edge.
 

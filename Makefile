@@ -1,0 +1,34 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+THREADS ?= 4
+export TMPDIR := /tmp
+
+include flow/synth.mk
+include flow/pnr.mk
+include model/model.mk
+
+LEVELS := crp_partition crp_top
+
+.PHONY: all test ci ci-flow signoff clean
+
+all: place-crp_partition views-crp_partition place-crp_top
+
+# function checks of both levels
+test:
+	python3 -m unittest discover -s model -p 'test_*.py'
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --only lock,design,bench,mutants --out build/test/$$level -j $(THREADS) || exit 1; \
+	done
+
+# flow through placement of the partition, with the early constraint checks
+ci-flow: kit cell-list-selftest place-crp_partition check-floorplan-crp_partition build/crp_top/synth.v
+	$(PYTHON) scripts/cell_list.py check build/crp_partition/synth.v build/crp_partition/3_place.odb \
+	  --level crp_partition --kit $(KIT_DIR)
+	signoff run signoff/crp_partition.toml --early build/crp_partition/3_place.odb --out build/early/crp_partition -j $(THREADS)
+	signoff run signoff/crp_top.toml --early build/crp_top/synth.v --out build/early/crp_top -j $(THREADS)
+
+ci: test ci-flow
+
+clean:
+	rm -rf build/*
