@@ -8,6 +8,7 @@
     "rtl/crp_encoder.sv",
     "rtl/crp_staging.sv",
     "rtl/crp_header_queue.sv",
+    "rtl/crp_lock.sv",
     "rtl/crp_packer.sv",
     "rtl/crp_partition.sv"
   ],
@@ -29,6 +30,7 @@
     "files": [
       "rtl/crp_sync.sv",
       "rtl/crp_reset_sync.sv",
+      "rtl/crp_reset_ctrl.sv",
       "rtl/crp_port_arbiter.sv",
       "rtl/crp_credit.sv",
       "rtl/crp_xbar.sv",

@@ -130,10 +130,15 @@ slot 0 upwards and a sector may continue from one flit into the next.
 Every flit of a packet has four valid slots except its last flit.
 
 Each partition processes its sectors strictly in arrival order. A new
-sector joins the open packet when it has the same port, it is in the
-header queue when the flit that it would start in is built, and that
-flit's number within the packet is at most ``MAX_FLITS``. Otherwise the
-packet ends with the flit that completes the previous sector. A sector that
+sector joins the open packet when it has the same port, it has reached
+the partition's staging stage (E4) by the time the flit that it would start
+in is built, and that flit's number within the packet is at most
+``MAX_FLITS``. Otherwise the packet ends with the flit that completes the
+previous sector. Because ``xb_last`` is decided when a flit is built, the
+packer holds a flit for at most two cycles while the next sector of the same
+port is one or two stages short of the header queue. A stream offered every
+cycle therefore packs as if the whole stream were queued, and sparse traffic
+can wait up to two cycles longer. A sector that
 has started always completes in its packet, so a packet can exceed
 ``MAX_FLITS`` flits only by the flits that finish its last sector. Four raw
 sectors fill exactly five flits, and the default ``MAX_FLITS`` of 10 holds
@@ -261,8 +266,9 @@ this block and takes back every credit that it had granted. It must stop
 every credit pulse that it launched before ``ret_link_up`` fell within 16
 cycles. Credit pulses seen while ``ret_link_up`` is low are ignored.
 
-``slice<N>_ready`` is low while the partition is in reset and in the first
-cycle after. A sector transferred at the first edge at which
+``slice<N>_ready`` falls at the first edge that samples the partition's
+reset and is low while the partition is in reset and in the first cycle
+after. A sector transferred at the first edge at which
 ``slice<N>_ready`` is high is taken.
 
 A register request taken before a core reset completes with the data read
