@@ -58,7 +58,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=classes",
+      "+test=rate",
+      "+test=latency",
+      "+test=raw",
+      "+test=maxflits",
+      "+test=contention",
+      "+test=credits",
+      "+test=reset_core",
+      "+test=reset_reg",
+      "+test=disable",
+      "+test=registers"
     ]
   },
   "spec": "doc/plan.rst",

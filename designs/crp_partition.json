@@ -47,7 +47,18 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_part0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=classes",
+      "+test=rate",
+      "+test=latency",
+      "+test=raw",
+      "+test=maxflits",
+      "+test=contention",
+      "+test=credits",
+      "+test=reset_core",
+      "+test=reset_reg",
+      "+test=disable",
+      "+test=registers"
     ]
   },
   "spec": "doc/plan.rst",
