@@ -41,7 +41,7 @@ Port                  Dir   Width  Description
 ``ret_link_up``       out   1      The return link is up. Low during and just after a core reset.
 ===================== ===== ====== ==================================================
 
-Every return output is driven from a register. ``ret<M>_flit`` bits above
+Every return output is driven from a register, except ``ret_link_up``, which is the AND of two registers so that it falls one edge earlier. ``ret<M>_flit`` bits above
 the last valid slot are zero. A credit pulse is a high level for one cycle
 per buffer, and pulses on consecutive cycles count separately.
 

@@ -23,3 +23,33 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains are stitched by location after global placement"
+
+# port budgets, derived from the top's in the constraints manual
+[[timing.port]]
+name = ["slice*"]
+modes = ["func"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = ["xb_*", "cfg_*", "stat_*", "rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.545]
+output_ns = [0.0, 0.545]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.545]
+output_ns = [0.0, 0.545]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5

@@ -1,0 +1,150 @@
+Timing constraints
+==================
+
+Tuolumne-CRP is timed at two levels, the hardened partition ``crp_partition``
+and the top ``crp_top``, in two modes, functional and scan shift. Each level
+and mode has its own SDC file under ``constraints/``. Times are in ps and
+capacitances in fF, the units of the ASAP7 libraries.
+
+=================================== ======= ======= ==================
+File                                Level   Mode    Clocks
+=================================== ======= ======= ==================
+``crp_partition.func.sdc``          block   func    ``clk`` 909 ps
+``crp_partition.shift.sdc``         block   shift   ``clk`` 10000 ps
+``crp_top.func.sdc``                top     func    ``clk`` 909 ps, ``reg_clk`` 5000 ps
+``crp_top.shift.sdc``               top     shift   ``clk`` and ``reg_clk`` 10000 ps
+=================================== ======= ======= ==================
+
+Clocks and margins
+------------------
+
+``clk`` runs at 1.1 GHz (909 ps) and ``reg_clk`` at 200 MHz (5000 ps). In
+shift mode the tester runs both at 100 MHz. Every clock carries 30 ps of
+setup and 8 ps of hold uncertainty. Cells and nets are derated by 5% early
+and late. The register file ``fakeregfile_128x64`` has only a typical view,
+so its cell arcs are derated by 10%.
+
+No clock latency is set. Before clock tree synthesis the clocks are ideal.
+The flow sources the SDC again after the tree is built, with
+``::clock_tree_built`` set to 1. The clocks are then propagated, and every
+port delay counts from the register whose clock arrival is nearest the mean
+arrival of its clock (``at_mean_arrival``), so a budget does not move with
+the insertion delay.
+
+Every input, both clock ports included, is driven by ``BUFx4_ASAP7_75t_R``.
+The return outputs of the top carry 10 fF and every other output 5 fF.
+
+Top-level budgets
+-----------------
+
+The top's budgets are the specification's. Every minimum delay is 0, so a
+port keeps its hold check.
+
+========================================== ========= ======== ========
+Ports                                      Clock     Input    Output
+========================================== ========= ======== ========
+``slice<N>_*``                             clk       360      360
+``ret<M>_credit``                          clk       455
+``ret<M>_*`` outputs, ``ret_link_up``      clk                455
+``reg_*``, ``scan_in[8]``, ``scan_out[8]`` reg_clk   2250     2250
+``scan_in[7:0]``, ``scan_out[7:0]``        clk       180      180
+========================================== ========= ======== ========
+
+The core scan ports are not used in functional mode but are constrained so
+that no endpoint is left open. Their 180 ps (20% of the period) leave about
+180 ps of margin on the end of each core chain, which runs from the last
+flop of partition 7 at the east end (about 120 ps to its pin) across about
+590 um to the west edge (400 ps of buffered wire).
+
+Partition budgets
+-----------------
+
+The partition's budgets follow from the top's. A partition port sees either
+a top-level port through the top's wire or a register of the top.
+
+================================================ ======== ======== ========
+Ports                                            Input    Output   Outside
+================================================ ======== ======== ========
+``slice_*``                                      380      380      42%
+``xb_*``                                         545      545      60%
+``cfg_*``, ``rst_n``                             545               60%
+``stat_*``                                                545      60%
+``scan_in``, ``scan_out``                        545      545      60%
+================================================ ======== ======== ========
+
+The slice ports keep the top's 360 ps and add 20 ps for the top's wire from
+its pin to the partition's pin. The partition stands flush with the south
+edge with its slice pins under the top's, in the same bit order, so this
+wire is a short stub and a port buffer.
+
+Every other partition port is registered inside the partition, so the
+partition needs only a clock-to-output or a pin-to-register path, while the
+top carries the long wires and its own logic. The outside therefore gets
+60% of the period (545 ps), and the partition keeps 909 - 545 - 30 = 334 ps
+for its side. The estimates below use the slow corner: 50 ps clock to
+output for ``DFFHQNx1``, 53 ps for a ``BUFx4`` driving 20 fF, and M4 at
+20 ohm and 0.19 fF per um, which gives about 0.6 to 0.7 ps per um of
+buffered wire.
+
+================================ ======================================= ===============================================
+Path                             Partition side (of 334 ps)              Top side (of 545 ps)
+================================ ======================================= ===============================================
+``xb_flit`` to return register   register, inverter, pin buffer, 120 ps  330 um to the centre 230, 8:1 mux 120, setup 10
+``xb_req`` to lock arbiter       120 ps                                  330 um 230, round-robin grant about 200
+``xb_credit`` from forward       pin to register, 60 ps                  register 60, 330 um 230
+``cfg_*`` from register block    60 ps                                   register 60, 560 um to partition 7, 380
+``stat_*`` to status counters    120 ps                                  560 um 380, counter enable 60
+================================ ======================================= ===============================================
+
+The configuration and status paths to partition 7 leave the least margin.
+``rst_n`` arrives synchronous from the top's reset pipeline, so it is an
+ordinary input with the same budget. The scan ports hop to the neighbouring
+partition across a 10 um channel, and take the same budget in functional
+mode.
+
+Shift mode
+----------
+
+Shift mode holds ``scan_en`` and ``scan_mode`` at 1, so every flop shifts,
+every clock gate is open and the reset synchronizers are bypassed. The
+tester drives and samples each scan port within 4000 ps (40% of the period)
+on the chain's own clock: ``clk`` for chains 0 to 7 and ``reg_clk`` for
+chain 8. The longest hop, from partition 7 to the west edge, fits in the
+remaining 2000 ps. Every other port keeps its functional budget in ps, so
+the same outside paths, and their hold checks above all, are held in both
+modes.
+
+Exceptions
+----------
+
+Every exception is commented in the SDC where it stands.
+
+======================================================= ========= ==================================================
+Exception                                               Files     Reason
+======================================================= ========= ==================================================
+``scan_en`` and ``scan_mode`` at 0                      func      The test ports are low in functional mode.
+``scan_en`` and ``scan_mode`` at 1                      shift     Chains shift, gates are open, resets are bypassed.
+10% cell derate on ``fakeregfile_128x64``               partition The register file has only a typical view.
+909 ps, no hold check, from ``rst_n`` and ``reg_rst_n`` top       Asynchronous resets that reach only synchronizers.
+909 ps, no hold check, between ``clk`` and ``reg_clk``  top       Asynchronous clocks. Request and acknowledge cross
+                                                                  through synchronizers, and address and data are
+                                                                  held while they are high.
+======================================================= ========= ==================================================
+
+The maximum delays are one core period, the specification's longest bound,
+and ignore clock latency. Clock groups and full false paths are not used,
+because they would remove the bound. The partition has no exception on its
+ports: its reset is synchronous.
+
+Checks
+------
+
+Each SDC is read in OpenSTA on the synthesized netlist of its level, where
+``check_setup`` must report no port without a delay, no unconstrained
+endpoint and no name that matches nothing, and by the early sign-off run of
+each level in both modes. At the top, the partitions are black boxes until
+their timing views exist, so the paths into and out of them are judged only
+from then on. The scan outputs have a driver only once the chains are
+stitched. OpenSTA passes no clock edge through an ICG cell whose test enable
+is held at 1, so a session of the flow's own leaves the registers behind
+clock gates untimed in shift mode. Sign-off times them.

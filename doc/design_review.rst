@@ -1,0 +1,164 @@
+Design review
+=============
+
+Each case below was worked by hand through the plan by reviewers who had no
+part in it and were given only the requirements and the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - R1
+     - With a window of two unused credits, a credit forwarded at edge t is
+       seen used at t+3, so credits are forwarded at t, t+1, t+3 and t+4. A
+       delta16 stream on a free port is taken at 0.67 sectors per cycle and a
+       delta8 stream at 0.89.
+     - high
+     - A window of four unused credits. Use is counted when the top captures
+       the owner's flit in its return register.
+     - ``rate``
+   * - R2
+     - Every packet end on ``MAX_FLITS`` gave up the lock and the credits, so
+       an uncontended delta16 stream sent 8 flits in 10 to 11 cycles.
+     - high
+     - A packet that ends on ``MAX_FLITS`` keeps its lock and credits while no
+       other partition wants the port (widened by S3).
+     - ``rate`` for the uncontended stream, ``maxflits`` for the hand-over at
+       packet ends under contention
+   * - R3
+     - With ``MAX_FLITS`` at 8, six raw sectors fill 7.5 flits and the seventh
+       opens a new packet, so twelve raw sectors take 16 flits, not 15.
+     - medium
+     - ``MAX_FLITS`` resets to 10, a multiple of five.
+     - ``raw``
+   * - R4
+     - With ``MAX_FLITS`` at 1, a raw sector needs two flits and is never sent,
+       so its partition holds the port for ever.
+     - medium
+     - The limit only stops new sectors from joining, and a started sector
+       always completes. The range is 1 to 15.
+     - ``maxflits``
+   * - R5
+     - A credit sampled at E0 is used at E4, taken downstream at E5 and can
+       return at E6 at the earliest, so four downstream credits give at most
+       0.67 flits per cycle.
+     - medium
+     - Full rate needs at least six downstream credits plus the return
+       network's turnaround, as the interface specification states.
+     - ``rate``, run with exactly six credits and no turnaround
+   * - R6
+     - A credit through the input register, the counter, the forward, the
+       partition's input register, the issue and the return register takes six
+       stages against a target of five.
+     - medium
+     - The forward decision takes the registered pulse directly and bypasses
+       the counter.
+     - ``latency``
+   * - R7
+     - A core reset alone cleared the credit counters while the return network
+       kept its count, so a port with 8 buffers and 3 flits downstream was left
+       without credits for ever and an open packet never closed. Credits sent
+       at power-up before the synchronized reset ended were lost.
+     - high
+     - New output ``ret_link_up``, low during a core reset. The network grants
+       credits only while it is high, and when it falls discards partial
+       packets and takes back its credits. Pulses are ignored while it is low.
+     - ``reset_core`` for resets in traffic, ``credits`` for credits offered
+       from power-up
+   * - R8
+     - ``slice_ready`` loaded 1 at edge E while the partition's reset cleared
+       the input register at E+1, so the slice saw a transfer that was
+       dropped.
+     - medium
+     - ``slice_ready`` takes its reset one stage earlier than the datapath.
+     - ``reset_core`` checks ``slice_ready`` as the reset ends. The edge at
+       which the reset starts is not yet covered, because the bench counts a
+       transfer in the first cycles after ``ret_link_up`` falls as lost.
+   * - R9
+     - A read acknowledged by the core at 2.7 ns meets a core reset at 5.5 ns
+       that clears the acknowledge and the held data, so the ``reg_clk`` side
+       samples an acknowledge with data 0.
+     - medium
+     - The core side of the register handshake is reset by ``reg_rst_n``
+       synchronized into ``clk``, not by ``rst_n``.
+     - ``reset_core`` for a read in flight across a core reset and an access
+       in the first cycle after it, ``reset_reg`` for the first access after a
+       register-port reset
+   * - R10
+     - Dropping every drive with a ``p`` removed ``FILLERxp5``, the only
+       one-site filler, while many approved cells are an odd number of sites
+       wide, so a filled database breaks the list or leaves gaps.
+     - medium
+     - Physical-only cells (taps, fillers, decaps) stay on the approved list.
+     - Cell-list check on the filled partition and top databases and DRC at
+       sign-off, not yet covered
+   * - S1
+     - After a packet ends on ``MAX_FLITS``, the old owner still sees its grant
+       for two cycles while the top already selects the next owner, so the old
+       owner's next flits are lost.
+     - high
+     - ``xb_wanted`` is registered in the partition, the owner decides at issue
+       whether it keeps the lock and sends ``xb_release`` with its last flit,
+       and the top frees a port only on ``xb_release``.
+     - ``maxflits`` for the hand-over at ``MAX_FLITS`` ends, ``contention``,
+       protocol model ``lock_messages``
+   * - S2
+     - Two partitions each hold the lock of the other's next port, and both
+       packets are cut by ``MAX_FLITS``. Neither can release its current port
+       and the two wait for ever.
+     - high
+     - A lock of a port other than the current one is released as soon as
+       another partition wants it. Only the current port's lock waits for a
+       packet end.
+     - ``contention`` for crossing port sequences, protocol model
+       ``lock_messages``
+   * - S3
+     - With two locks per partition, a slice that cycles through ports 0, 1, 2
+       and 3 gets half of its throughput.
+     - medium
+     - Locks and credits are kept between packets on up to all four ports
+       while no other partition wants them.
+     - ``contention`` runs a slice cycling through the ports. Its throughput
+       is not yet covered.
+   * - S4
+     - After a two-cycle core reset, credit pulses launched before the reset
+       are counted again and overrun the return buffers.
+     - high
+     - The core reset is stretched, so ``ret_link_up`` stays low for at least
+       16 cycles, and the return network must stop its earlier pulses within
+       that time.
+     - ``reset_core`` for a two-cycle reset and for pulses arriving after the
+       link falls
+   * - S5
+     - The partition was closed against the full 360 ps slice budget from its
+       own clock pin, while the top's clock reaches partition 0 later than the
+       top's mean arrival.
+     - medium
+     - Port budgets count from the mean clock arrival at the registers at both
+       levels, the partition's slice budget is reduced by the top's pin-to-pin
+       wire, and the top's clock tree delivers the partitions' clock at the
+       top's mean arrival, balanced against the partition's insertion delay.
+       Closed at the first full layout run.
+     - Flat timing across the hierarchy at the first full layout run, not yet
+       covered
+   * - R11
+     - The same partition is granted the same port again while its
+       ``xb_grant`` is still high, with a credit forwarded during the previous
+       ownership still in flight, and takes the old grant and credit as new.
+     - high
+     - After a release the partition ignores grant and credit pulses of the
+       port until it has seen ``xb_grant`` low. The top leaves a released port
+       free for one cycle, grants the releasing partition again only after the
+       other requesters, and returns the unused forwarded credits to the
+       counter.
+     - Protocol model ``lock_messages``, ``maxflits`` for alternating
+       hand-over, ``contention``
+
+Rows S1 to S5 come from a second review of the revised lock and credit
+protocol, made in the same way, and row R11 is a case that the first review
+left to the protocol model.
