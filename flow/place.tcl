@@ -1,0 +1,95 @@
+source flow/settings/$::env(LEVEL).tcl
+set build [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$::env(LEVEL)"}]
+set step $::env(PLACE_STEP)
+set_thread_count $threads
+
+# the picture needs no timing
+if {$step eq "image"} {
+  read_db $build/3_place.odb
+  gui::set_display_controls "*" visible false
+  gui::set_display_controls "Layers/*" visible true
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Nets/*" visible true
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+  gui::set_display_controls "Shape Types/*" visible true
+  gui::set_display_controls "Shape Types/Routing/*" visible false
+  gui::set_display_controls "Misc/Instances/Names" visible true
+  gui::set_display_controls "Misc/Scale bar" visible true
+  set group 0
+  foreach pattern $image_groups {
+    select -name $pattern -type Inst -highlight $group
+    incr group
+  }
+  # the offscreen display has no window size, so the area is given
+  set die [[ord::get_db_block] getDieArea]
+  set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $value}]
+  save_image -area $area -resolution [expr {[lindex $area 3] / 1200.0}] $build/3_place.png
+  exit
+}
+
+# database and slow-corner views
+if {$step eq "global"} {
+  read_db $build/2_pdn.odb
+} else {
+  read_db $build/3_2_scan.odb
+}
+foreach lib [concat [lsort [glob $kit_dir/lib/*_SS.lib]] $macro_libs(SS)] {
+  read_liberty $lib
+}
+
+# constraints
+# The SDC carries the 5% derates. Its scan enable and scan mode are set free, so
+# that their nets are buffered and the shift paths get repaired too.
+read_sdc $sdc_file
+unset_case_analysis [get_ports $free_ports]
+source $rc_file
+# the platform leaves M8 and M9 without resistance
+foreach {layer resistance} $supply_layer_rc {
+  set_layer_rc -layer $layer -resistance $resistance
+}
+# The platform's clock wire is an average of the layers at 51 ohm/um, while the
+# tree is built on M5 at 19 ohm/um.
+set_wire_rc -clock -layer $clock_wire_layer
+set handle [open $dont_use_file]
+set_dont_use [split [string trim [read $handle]]]
+close $handle
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+
+# global placement
+if {$step eq "global"} {
+  global_placement -timing_driven -routability_driven -density $place_density
+  write_db $build/3_1_global.odb
+  exit
+}
+
+# port buffers and repair
+# Slice ports of the top drop straight onto a partition pin, behind which the
+# partition has its own port buffer, so their nets are left as they are.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [string match $direct_ports [$bterm getName]]} {
+    $net setDoNotTouch 1
+  }
+}
+buffer_ports
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+
+# legalization
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# reports
+estimate_parasitics -placement
+report_checks -path_delay max -format full_clock_expanded -digits 1
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+write_db $build/3_place.odb
+write_def $build/3_place.def
