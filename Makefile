@@ -1,12 +1,24 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
+.SECONDARY:
 THREADS ?= 4
 export TMPDIR := /tmp
+
+# content stamps
+# A stage depends on a stamp of its inputs' checksums, which is rewritten only
+# when their content changes, so a stage is redone on new content and not on a
+# newer date.
+content_stamp = @mkdir -p $(@D); md5sum $(filter-out FORCE,$^) > $@.new; \
+  cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
+
+.PHONY: FORCE
+FORCE:
 
 include flow/synth.mk
 include flow/pnr.mk
 include model/model.mk
+include tests/checks.mk
 
 LEVELS := crp_partition crp_top
 

@@ -11,34 +11,52 @@ pnr_log = > build/$*/logs/$(notdir $@).log 2>&1 || { tail -n 30 build/$*/logs/$(
   build/%/3_place.def build/%/3_place.png build/%/scan_chains.txt
 
 # floorplan, scan swap and taps
-build/%/1_floorplan.odb: build/%/synth.v flow/floorplan.py flow/scan.py flow/settings/%.tcl $(PNR_KIT)
+build/%/1_floorplan.odb: build/%/1_floorplan.deps
 	mkdir -p build/$*/logs
 	$(pnr_run) $(OPENROAD) -python -exit flow/floorplan.py $(pnr_log)
+
+build/%/1_floorplan.deps: build/%/synth.v flow/floorplan.py flow/scan.py flow/settings/%.tcl $(PNR_KIT) FORCE
+	$(content_stamp)
 
 # the top places the partition's views and times it by its slow view
 build/crp_top/1_floorplan.odb: build/crp_partition/views/crp_partition.lef
 build/crp_top/3_1_global.odb build/crp_top/3_place.odb: build/crp_partition/views/crp_partition_slow.lib
 
 # power grid
-build/%/2_pdn.odb: build/%/1_floorplan.odb flow/pdn.tcl flow/settings/%.tcl
+build/%/2_pdn.odb: build/%/2_pdn.deps
 	$(pnr_run) $(OPENROAD) -no_splash -exit flow/pdn.tcl $(pnr_log)
 
+build/%/2_pdn.deps: build/%/1_floorplan.odb flow/pdn.tcl flow/settings/%.tcl FORCE
+	$(content_stamp)
+
 # global placement
-build/%/3_1_global.odb: build/%/2_pdn.odb flow/place.tcl flow/settings/%.tcl constraints/%.func.sdc
+build/%/3_1_global.odb: build/%/3_1_global.deps
 	$(pnr_run) PLACE_STEP=global $(OPENROAD) -no_splash -exit flow/place.tcl $(pnr_log)
 
+build/%/3_1_global.deps: build/%/2_pdn.odb flow/place.tcl flow/settings/%.tcl constraints/%.func.sdc FORCE
+	$(content_stamp)
+
 # scan chains by location
-build/%/3_2_scan.odb build/%/scan_chains.txt &: build/%/3_1_global.odb flow/scan.py flow/settings/%.tcl
+build/%/3_2_scan.odb build/%/scan_chains.txt &: build/%/3_2_scan.deps
 	$(pnr_run) $(OPENROAD) -python -exit flow/scan.py stitch build/$*/3_1_global.odb build/$*/3_2_scan.odb \
 	  build/$*/scan_chains.txt $(pnr_log)
 
+build/%/3_2_scan.deps: build/%/3_1_global.odb flow/scan.py flow/settings/%.tcl FORCE
+	$(content_stamp)
+
 # repair and legalization
-build/%/3_place.odb build/%/3_place.def &: build/%/3_2_scan.odb flow/place.tcl flow/settings/%.tcl constraints/%.func.sdc
+build/%/3_place.odb build/%/3_place.def &: build/%/3_place.deps
 	$(pnr_run) PLACE_STEP=final $(OPENROAD) -no_splash -exit flow/place.tcl $(pnr_log)
 
+build/%/3_place.deps: build/%/3_2_scan.odb flow/place.tcl flow/settings/%.tcl constraints/%.func.sdc FORCE
+	$(content_stamp)
+
 # placement picture, drawn without a display
-build/%/3_place.png: build/%/3_place.odb flow/place.tcl
+build/%/3_place.png: build/%/3_place_png.deps
 	$(pnr_run) PLACE_STEP=image QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -gui flow/place.tcl $(pnr_log)
+
+build/%/3_place_png.deps: build/%/3_place.odb flow/place.tcl FORCE
+	$(content_stamp)
 
 # partition views, one corner a session
 build/crp_partition/views/crp_partition_%.lib: build/crp_partition/3_place.odb flow/abstract.tcl \

@@ -18,10 +18,13 @@ kit: $(KIT_DIR)/approved.txt
 design_files = $(if $(wildcard $(1)),$(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)),$(wildcard rtl/*.sv))
 synth_inputs = flow/synth.tcl $(KIT_DIR)/approved.txt $(wildcard $(1)) $(call design_files,$(1))
 
-build/crp_partition/synth.v: $(call synth_inputs,designs/crp_partition.json)
-build/crp_top/synth.v: $(call synth_inputs,design.json)
+build/crp_partition/synth.deps: $(call synth_inputs,designs/crp_partition.json) FORCE
+	$(content_stamp)
 
-build/%/synth.v:
+build/crp_top/synth.deps: $(call synth_inputs,design.json) FORCE
+	$(content_stamp)
+
+build/%/synth.v: build/%/synth.deps
 	mkdir -p $(@D)
 	LEVEL=$* BUILD_DIR=$(@D) KIT_DIR=$(KIT_DIR) TMPDIR=/tmp $(YOSYS) -q -l $(@D)/synth.log -c flow/synth.tcl
 	cat $(@D)/synth_cells.txt

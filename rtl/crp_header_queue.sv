@@ -278,9 +278,20 @@ module crp_header_queue #(
   end
 
   // entries behind the window
-  // An entry behind a window that is not full was pushed at the last edge, so
-  // its port is the last port pushed.
-  assign more = |(count_above[4:0] & ~head_valid);
+  // The window never holds the entry pushed at the last edge, and an entry
+  // behind a window that is not full can only be that one, so its port is the
+  // last port pushed. Behind a full window the flag is not used.
+  logic pushed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pushed <= 1'b0;
+    end else begin
+      pushed <= push;
+    end
+  end
+
+  assign more = pushed;
   assign tail_port = last_port;
 
   // invariants

@@ -45,8 +45,10 @@ module crp_xbar (
     always_ff @(posedge clk) begin
       if (!core_rst_n) begin
         ret_valid[m] <= 1'b0;
+        ret_last[m] <= 1'b0;
       end else begin
         ret_valid[m] <= capture[m];
+        ret_last[m] <= capture[m] & selected_last;
       end
     end
 
@@ -59,19 +61,16 @@ module crp_xbar (
       .gated_clk   (capture_clk)
     );
 
-    logic         captured_last;
     logic [2:0]   captured_src;
     logic [2:0]   captured_slots;
     logic [255:0] captured_flit;
 
     always_ff @(posedge capture_clk) begin
-      captured_last <= selected_last;
       captured_src <= owner_index[m];
       captured_slots <= selected_slots;
       captured_flit <= selected_flit;
     end
 
-    assign ret_last[m] = captured_last;
     assign ret_src[m] = captured_src;
     assign ret_slots[m] = captured_slots;
     assign ret_flit[m] = captured_flit;

@@ -1,0 +1,58 @@
+PYTHON ?= python3
+ICARUS ?= iverilog
+VVP ?= vvp
+CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+
+.PHONY: reset-x scan-shift-crp_partition scan-shift-crp_top scan-shift-selftest
+
+# four-state reset simulation
+# RESET_X_VIEW=netlist runs the synthesized netlists of both levels instead
+# of the RTL. RESET_X_REPLACE names files that stand in for the RTL files of
+# the same name, to show the check failing on a faulty copy.
+RESET_X_VIEW ?= rtl
+RESET_X_REPLACE ?=
+RESET_X_DIR ?= build/checks/reset_x_$(RESET_X_VIEW)
+reset_x_design = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+reset_x_rtl = $(foreach file,$(reset_x_design),$(or $(filter %/$(notdir $(file)),$(RESET_X_REPLACE)),$(file)))
+reset_x_sources_rtl = $(reset_x_rtl) $(wildcard $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_*.v)
+reset_x_sources_netlist = build/crp_top/synth.v build/crp_partition/synth.v $(RESET_X_DIR)/cell_flavours.v \
+  $(wildcard $(CELL_MODELS)/asap7sc7p5t_*.v) $(CELL_MODELS)/empty.v
+
+reset-x: tb/crp_reset_x_tb.sv tb/models/fakeregfile_128x64.sv $(if $(filter netlist,$(RESET_X_VIEW)),build/crp_top/synth.v build/crp_partition/synth.v)
+	test -n "$(wildcard $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_*.v)" || { echo "kit cell models missing in $(CELL_MODELS)"; exit 1; }
+	mkdir -p $(RESET_X_DIR)
+	$(if $(filter netlist,$(RESET_X_VIEW)),$(PYTHON) scripts/scan_shift.py flavours $(RESET_X_DIR)/cell_flavours.v)
+	$(ICARUS) -g2012 -s crp_reset_x_tb -o $(RESET_X_DIR)/reset_x.vvp tb/crp_reset_x_tb.sv \
+	  tb/models/fakeregfile_128x64.sv $(reset_x_sources_$(RESET_X_VIEW)) > $(RESET_X_DIR)/compile.log 2>&1 \
+	  || { grep -v sorry $(RESET_X_DIR)/compile.log | head -n 20; exit 1; }
+	timeout 600 $(VVP) -n $(RESET_X_DIR)/reset_x.vvp > $(RESET_X_DIR)/sim.log 2>&1 || { grep RESET-X $(RESET_X_DIR)/sim.log; exit 1; }
+	grep "RESET-X PASS" $(RESET_X_DIR)/sim.log
+
+# scan shift simulation
+# The partition's chains run alone. The top's core chains continue through
+# the eight partitions, so its bench also holds the stitched partition.
+scan_database = $(firstword $(wildcard build/$(1)/6_final.odb) build/$(1)/3_place.odb)
+
+scan-shift-crp_partition: build/crp_partition/3_place.odb build/crp_partition/scan_chains.txt \
+    tb/crp_scan_tb.sv scripts/scan_shift.py
+	$(PYTHON) scripts/scan_shift.py shift crp_partition --chains build/crp_partition/scan_chains.txt \
+	  --database $(call scan_database,crp_partition) --out build/crp_partition/scan_sim
+
+scan-shift-crp_top: build/crp_top/3_place.odb build/crp_top/scan_chains.txt build/crp_partition/3_place.odb \
+    build/crp_partition/scan_chains.txt tb/crp_scan_tb.sv scripts/scan_shift.py
+	$(PYTHON) scripts/scan_shift.py shift crp_top --chains build/crp_top/scan_chains.txt \
+	  --database $(call scan_database,crp_top) --partition-chains build/crp_partition/scan_chains.txt \
+	  --partition-database $(call scan_database,crp_partition) --out build/crp_top/scan_sim
+
+# the check must fail on a partition netlist with two scan inputs swapped
+scan-shift-selftest: scan-shift-crp_partition tests/faults/break_chain.py
+	mkdir -p build/crp_partition/scan_sim/selftest
+	$(PYTHON) tests/faults/break_chain.py build/crp_partition/scan_sim/crp_partition.v \
+	  build/crp_partition/scan_chains.txt build/crp_partition/scan_sim/selftest/crp_partition.v --chain 3
+	if $(PYTHON) scripts/scan_shift.py shift crp_partition --chains build/crp_partition/scan_chains.txt \
+	    --netlist build/crp_partition/scan_sim/selftest/crp_partition.v --out build/crp_partition/scan_sim/selftest \
+	    > build/crp_partition/scan_sim/selftest/result.log 2>&1; then \
+	  echo "scan_shift.py passed a broken chain"; exit 1; fi
+	cat build/crp_partition/scan_sim/selftest/result.log
+	grep -q "SCAN FAIL: 1 of 8 chains" build/crp_partition/scan_sim/selftest/result.log
+	grep -q "SCAN chain 3:" build/crp_partition/scan_sim/selftest/result.log
