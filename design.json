@@ -82,8 +82,7 @@
   "flow": {
     "config": "flow/settings/crp_top.tcl",
     "sdc": [
-      "constraints/crp_top.func.sdc",
-      "constraints/crp_top.shift.sdc"
+      "constraints/crp_top.func.sdc"
     ]
   },
   "goal": {

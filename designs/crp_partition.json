@@ -70,8 +70,7 @@
   "flow": {
     "config": "flow/settings/crp_partition.tcl",
     "sdc": [
-      "constraints/crp_partition.func.sdc",
-      "constraints/crp_partition.shift.sdc"
+      "constraints/crp_partition.func.sdc"
     ]
   },
   "goal": {

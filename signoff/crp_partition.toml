@@ -27,13 +27,11 @@ reason = "scan flops are swapped in and chains are stitched by location after gl
 # port budgets, derived from the top's in the constraints manual
 [[timing.port]]
 name = ["slice*"]
-modes = ["func"]
 input_ns = [0.0, 0.380]
 output_ns = [0.0, 0.380]
 
 [[timing.port]]
 name = ["xb_*", "cfg_*", "stat_*", "rst_n"]
-modes = ["func"]
 input_ns = [0.0, 0.545]
 output_ns = [0.0, 0.545]
 
