@@ -1,5 +1,5 @@
 module crp_partition #(
-  parameter int HEADER_QUEUE_DEPTH = 24
+  parameter int HEADER_QUEUE_DEPTH = 28
 ) (
   input  logic         clk,
   input  logic         rst_n,
