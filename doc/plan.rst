@@ -90,7 +90,11 @@ lowered ``slice_ready`` reaches the slice.
 
 ``HEADER_QUEUE_DEPTH`` moves the partition's size most. It may be 16 to 30
 and is chosen at trial synthesis. Each step of four entries is 260 scan flops
-and four clock gates, about 96 um\ :sup:`2` of cells (estimate). The depth is set in rtl/crp_partition.sv.
+and four clock gates. Trial synthesis at SS gave 16,353 cells for the
+partition at a depth of 24 and 16,699 at 28, so the depth is 28, the allowed
+depth nearest to the plan's 25,000 cells (run ``p02-depth`` in the run table).
+The partition is smaller than the plan's estimate because the staging buffer
+holds the units and the header queue holds only headers.
 
 Packer
 ~~~~~~
