@@ -29,8 +29,9 @@ all: place-crp_partition views-crp_partition place-crp_top
 # function checks of both levels
 test:
 	python3 -m unittest discover -s model -p 'test_*.py'
+	$(MAKE) reset-x
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench,mutants --out build/test/$$level -j $(THREADS) || exit 1; \
+	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants --out build/test/$$level -j $(THREADS) || exit 1; \
 	done
 
 # flow through placement of the partition, with the early constraint checks

@@ -1,0 +1,2315 @@
+`timescale 1ns/1ps
+
+module crp_top_tb;
+
+  localparam int SLICES = 8;
+  localparam int PORTS = 4;
+  localparam logic [31:0] ID_VALUE = 32'h4352_5001;
+
+  localparam logic [7:0] ADDR_ID = 8'h00;
+  localparam logic [7:0] ADDR_CONTROL = 8'h01;
+  localparam logic [7:0] ADDR_CLASS_ENABLE = 8'h02;
+  localparam logic [7:0] ADDR_MAX_FLITS = 8'h03;
+  localparam logic [7:0] ADDR_STATUS = 8'h04;
+  localparam logic [7:0] ADDR_CREDIT_OVERFLOW = 8'h05;
+  localparam logic [7:0] ADDR_CREDIT_COUNT = 8'h08;
+  localparam logic [7:0] ADDR_SECTOR_COUNT = 8'h10;
+  localparam logic [7:0] ADDR_FLIT_COUNT = 8'h18;
+
+  // A partition receives the synchronized core reset through a few pipeline
+  // stages, so a slice transfer is tolerated in the first cycles of a
+  // link-down period and the sector counts as lost.
+  localparam int RESET_ENTRY_CYCLES = 6;
+  localparam int MAX_FLITS_GRACE = 400;
+  localparam int CREDIT_WINDOW = 4;
+  localparam int COUNTER_MAX = 63;
+
+  // A sector's header enters the header queue at E4, so every flit issued
+  // from E6 on, and launched at the return port seven cycles after the
+  // transfer, is built with the sector in the queue.
+  localparam int READY_CYCLES = 7;
+
+  localparam int SOURCE_IDLE = 0;
+  localparam int SOURCE_RANDOM_FILE = 1;
+  localparam int SOURCE_DIRECTED_FILE = 2;
+  localparam int SOURCE_GENERATED = 3;
+  localparam int SOURCE_RAW_STREAM = 4;
+  localparam int SOURCE_MIXED_STREAM = 5;
+
+  localparam int PORT_FIXED = 0;
+  localparam int PORT_RANDOM_RUNS = 1;
+  localparam int PORT_CYCLE = 2;
+  localparam int PORT_SCRIPT = 3;
+
+  localparam int GENERATED_MIXED = 5;
+
+  localparam int RAW_MF10 = 4;
+  localparam int RAW_MF1 = 5;
+  localparam int MIXED_MF1 = 6;
+  localparam int MIXED_MF3 = 7;
+  localparam int RAW_MF3 = 8;
+
+  typedef struct packed {
+    logic [63:0] header;
+    logic [255:0] data;
+    logic [3:0] enable_old;
+    logic [3:0] enable_new;
+    logic measure;
+    int transfer_cycle;
+    int order;
+  } sector_t;
+
+  typedef struct packed {
+    int src;
+    int flits;
+    int sectors;
+    int first_cycle;
+    int last_cycle;
+  } packet_t;
+
+  // clocks and resets
+  logic clk = 1'b0;
+  logic reg_clk = 1'b0;
+  logic rst_n;
+  logic reg_rst_n;
+  real period_ns;
+  real clk_high_ns;
+  real clk_low_ns;
+  int cycle;
+
+  // dut ports
+  logic [7:0] slice_valid;
+  wire [7:0] slice_ready;
+  logic [63:0] slice_header [SLICES];
+  logic [255:0] slice_data [SLICES];
+  wire [3:0] ret_valid;
+  wire [3:0] ret_last;
+  wire [2:0] ret_src [PORTS];
+  wire [2:0] ret_slots [PORTS];
+  wire [255:0] ret_flit [PORTS];
+  logic [3:0] ret_credit;
+  wire ret_link_up;
+  logic reg_req;
+  logic reg_write;
+  logic [7:0] reg_addr;
+  logic [31:0] reg_wdata;
+  wire reg_ack;
+  wire [31:0] reg_rdata;
+  logic scan_en;
+  logic scan_mode;
+  logic [8:0] scan_in;
+  wire [8:0] scan_out;
+
+  crp_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .slice0_valid(slice_valid[0]),
+    .slice0_ready(slice_ready[0]),
+    .slice0_header(slice_header[0]),
+    .slice0_data(slice_data[0]),
+    .slice1_valid(slice_valid[1]),
+    .slice1_ready(slice_ready[1]),
+    .slice1_header(slice_header[1]),
+    .slice1_data(slice_data[1]),
+    .slice2_valid(slice_valid[2]),
+    .slice2_ready(slice_ready[2]),
+    .slice2_header(slice_header[2]),
+    .slice2_data(slice_data[2]),
+    .slice3_valid(slice_valid[3]),
+    .slice3_ready(slice_ready[3]),
+    .slice3_header(slice_header[3]),
+    .slice3_data(slice_data[3]),
+    .slice4_valid(slice_valid[4]),
+    .slice4_ready(slice_ready[4]),
+    .slice4_header(slice_header[4]),
+    .slice4_data(slice_data[4]),
+    .slice5_valid(slice_valid[5]),
+    .slice5_ready(slice_ready[5]),
+    .slice5_header(slice_header[5]),
+    .slice5_data(slice_data[5]),
+    .slice6_valid(slice_valid[6]),
+    .slice6_ready(slice_ready[6]),
+    .slice6_header(slice_header[6]),
+    .slice6_data(slice_data[6]),
+    .slice7_valid(slice_valid[7]),
+    .slice7_ready(slice_ready[7]),
+    .slice7_header(slice_header[7]),
+    .slice7_data(slice_data[7]),
+    .ret0_valid(ret_valid[0]),
+    .ret0_last(ret_last[0]),
+    .ret0_src(ret_src[0]),
+    .ret0_slots(ret_slots[0]),
+    .ret0_flit(ret_flit[0]),
+    .ret0_credit(ret_credit[0]),
+    .ret1_valid(ret_valid[1]),
+    .ret1_last(ret_last[1]),
+    .ret1_src(ret_src[1]),
+    .ret1_slots(ret_slots[1]),
+    .ret1_flit(ret_flit[1]),
+    .ret1_credit(ret_credit[1]),
+    .ret2_valid(ret_valid[2]),
+    .ret2_last(ret_last[2]),
+    .ret2_src(ret_src[2]),
+    .ret2_slots(ret_slots[2]),
+    .ret2_flit(ret_flit[2]),
+    .ret2_credit(ret_credit[2]),
+    .ret3_valid(ret_valid[3]),
+    .ret3_last(ret_last[3]),
+    .ret3_src(ret_src[3]),
+    .ret3_slots(ret_slots[3]),
+    .ret3_flit(ret_flit[3]),
+    .ret3_credit(ret_credit[3]),
+    .ret_link_up(ret_link_up),
+    .reg_clk(reg_clk),
+    .reg_rst_n(reg_rst_n),
+    .reg_req(reg_req),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run state
+  string test_name;
+  int errors = 0;
+  int max_errors = 1;
+  bit bench_ready = 1'b0;
+  bit checks_on = 1'b0;
+  bit reg_checks_on = 1'b0;
+  bit trace = 1'b0;
+  logic [7:0] ready_traced;
+
+  // test cases written by the reference model
+  logic [703:0] directed_mem [0:255];
+  logic [703:0] random_mem [0:1023];
+  logic [703:0] raw_stream_mem [0:127];
+  logic [703:0] mixed_stream_mem [0:127];
+  logic [267:0] raw_mf10_mem [0:255];
+  logic [267:0] raw_mf1_mem [0:255];
+  logic [267:0] raw_mf3_mem [0:255];
+  logic [267:0] mixed_mf1_mem [0:255];
+  logic [267:0] mixed_mf3_mem [0:255];
+  int directed_count;
+  int random_count;
+  int raw_stream_count;
+  int mixed_stream_count;
+  int raw_mf10_count;
+  int raw_mf1_count;
+  int raw_mf3_count;
+  int mixed_mf1_count;
+  int mixed_mf3_count;
+
+  // register model
+  logic [7:0] control_now;
+  logic [7:0] control_allow;
+  logic [3:0] class_now;
+  logic [3:0] class_pending;
+  bit class_window;
+  int max_flits_now;
+  int max_flits_old;
+  bit max_flits_busy;
+  int max_flits_change_cycle;
+  logic [3:0] overflow_expect;
+  logic [31:0] sector_count [SLICES];
+  logic [31:0] flit_count [PORTS];
+  logic [3:0] owned_ports;
+
+  // slice sources
+  int source_mode [SLICES];
+  int source_class [SLICES];
+  int source_remaining [SLICES];
+  int source_valid_pct [SLICES];
+  int port_mode [SLICES];
+  int port_fixed [SLICES];
+  int port_run_left [SLICES];
+  int port_current [SLICES];
+  int port_script [SLICES][$];
+  int class_script [SLICES][$];
+  int source_index [SLICES];
+  int source_stride [SLICES];
+  int sequence_number [SLICES];
+  bit header_junk;
+  bit have_offer [SLICES];
+  logic [63:0] offer_header [SLICES];
+  logic [255:0] offer_data [SLICES];
+  bit offer_measure [SLICES];
+  bit measure_request [SLICES];
+  bit measure_all [SLICES];
+  int measured_worst;
+  bit pin_measure [SLICES];
+  bit transfer_pending [SLICES];
+  bit transfer_link [SLICES];
+  int sector_total [SLICES];
+  int lost_sectors;
+  bit rate_window;
+  int rate_window_cycles;
+  int rate_window_sectors [SLICES];
+  int sector_latency [SLICES];
+
+  // expected sectors, one queue per slice and port, and every slice's arrivals
+  sector_t expected [SLICES * PORTS][$];
+  int arrival_port [SLICES][$];
+  int arrival_cycle [SLICES][$];
+
+  // return decoders
+  bit packet_open [PORTS];
+  int packet_src [PORTS];
+  int packet_flits [PORTS];
+  int packet_sectors [PORTS];
+  int packet_first_cycle [PORTS];
+  int packet_limit [PORTS];
+  int packet_limit_low [PORTS];
+  int packet_last_order [PORTS];
+  bit sector_open [PORTS];
+  logic [63:0] sector_header [PORTS];
+  int sector_units_left [PORTS];
+  int sector_unit_index [PORTS];
+  logic [255:0] sector_units [PORTS];
+  int sector_first_cycle [PORTS];
+  packet_t packet_log [PORTS][$];
+  int flit_total [PORTS];
+
+  // exact comparison against the reference model's packing
+  bit exact_on [SLICES];
+  int exact_file [SLICES];
+  int exact_index [SLICES];
+
+  // return network, one flit buffer per port
+  bit link_now;
+  bit link_previous;
+  int link_low_cycles;
+  int link_down_cycle;
+  bit link_down_expected;
+  bit reset_check_pending;
+  int reset_fall_cycle;
+  int ready_watch;
+  logic [7:0] ready_seen;
+  int net_depth [PORTS];
+  int net_turnaround [PORTS];
+  int net_drain_pct [PORTS];
+  int net_pace [PORTS];
+  int net_last_pulse [PORTS];
+  bit net_hold [PORTS];
+  int net_stray_cycles;
+  bit net_early;
+  bit net_up;
+  int net_held [PORTS];
+  int net_to_send [PORTS];
+  int net_stray_left [PORTS];
+  int net_release [PORTS][$];
+  bit net_force [PORTS];
+  bit credit_probe [PORTS];
+  int credit_probe_cycle [PORTS];
+  int credit_latency_max;
+  int credit_latency_samples;
+
+  // register port monitor
+  bit reg_req_at_edge;
+  bit reg_rst_at_edge;
+  bit reg_ack_previous;
+  logic [31:0] reg_rdata_previous;
+  int reg_reset_cycles;
+  int reg_since_reset;
+  bit reg_current_write;
+
+  // failures
+
+  function automatic void fail(string message);
+    errors++;
+    $display("BENCH FAIL %0.3f ns cycle %0d run %s: %s", $realtime, cycle, test_name, message);
+    if (errors >= max_errors) begin
+      $fatal(1, "%s", message);
+    end
+  endfunction
+
+  // sector classes and units
+
+  function automatic logic [2:0] classify(logic [255:0] data, logic [3:0] enable);
+    logic [31:0] difference;
+    logic all_equal;
+    logic fit8;
+    logic fit16;
+    all_equal = 1'b1;
+    fit8 = 1'b1;
+    fit16 = 1'b1;
+    for (int i = 1; i < 8; i++) begin
+      difference = data[32 * i +: 32] - data[31:0];
+      if (difference != 32'd0) all_equal = 1'b0;
+      if (difference[31:7] != '0 && difference[31:7] != '1) fit8 = 1'b0;
+      if (difference[31:15] != '0 && difference[31:15] != '1) fit16 = 1'b0;
+    end
+    if (enable[0] && data == '0) return 3'd0;
+    if (enable[1] && all_equal) return 3'd1;
+    if (enable[2] && fit8) return 3'd2;
+    if (enable[3] && fit16) return 3'd3;
+    return 3'd4;
+  endfunction
+
+  function automatic logic [255:0] units_for(logic [255:0] data, logic [2:0] code);
+    logic [255:0] packed_units;
+    logic [31:0] difference;
+    packed_units = '0;
+    case (code)
+      3'd1: packed_units[31:0] = data[31:0];
+      3'd2: begin
+        packed_units[31:0] = data[31:0];
+        for (int i = 1; i < 8; i++) begin
+          difference = data[32 * i +: 32] - data[31:0];
+          packed_units[32 + 8 * (i - 1) +: 8] = difference[7:0];
+        end
+      end
+      3'd3: begin
+        packed_units[31:0] = data[31:0];
+        for (int i = 1; i < 8; i++) begin
+          difference = data[32 * i +: 32] - data[31:0];
+          packed_units[32 + 16 * (i - 1) +: 16] = difference[15:0];
+        end
+      end
+      3'd4: packed_units = data;
+      default: packed_units = '0;
+    endcase
+    return packed_units;
+  endfunction
+
+  function automatic logic [255:0] generate_sector(int class_code);
+    logic [255:0] data;
+    logic [31:0] first;
+    logic [7:0] delta8;
+    logic [15:0] delta16;
+    int chosen;
+    chosen = class_code;
+    if (chosen == GENERATED_MIXED) begin
+      chosen = $urandom_range(99);
+      chosen = chosen < 8 ? 0 : chosen < 18 ? 1 : chosen < 45 ? 2 : chosen < 75 ? 3 : 4;
+    end
+    first = $urandom;
+    data = '0;
+    case (chosen)
+      0: data = '0;
+      1: for (int i = 0; i < 8; i++) data[32 * i +: 32] = first | 32'd1;
+      2: begin
+        data[31:0] = first;
+        for (int i = 1; i < 8; i++) begin
+          delta8 = 8'($urandom);
+          if (i == 1 && delta8 == 8'd0) delta8 = 8'd1;
+          data[32 * i +: 32] = first + {{24{delta8[7]}}, delta8};
+        end
+      end
+      3: begin
+        data[31:0] = first;
+        for (int i = 1; i < 8; i++) begin
+          delta16 = 16'($urandom);
+          if (i == 1) delta16 = $urandom_range(1) != 0 ? 16'd300 : 16'hFED4;
+          data[32 * i +: 32] = first + {{16{delta16[15]}}, delta16};
+        end
+      end
+      default: begin
+        for (int i = 0; i < 8; i++) data[32 * i +: 32] = $urandom;
+        data[63:32] = data[31:0] + 32'h0001_0000 + {17'd0, 15'($urandom)};
+      end
+    endcase
+    return data;
+  endfunction
+
+  // case files
+
+  function automatic int count_records(int which);
+    int count;
+    count = 0;
+    case (which)
+      0: while (count < 256 && directed_mem[count] !== '1) count++;
+      1: while (count < 1024 && random_mem[count] !== '1) count++;
+      2: while (count < 128 && raw_stream_mem[count] !== '1) count++;
+      3: while (count < 128 && mixed_stream_mem[count] !== '1) count++;
+      4: while (count < 256 && raw_mf10_mem[count] !== '1) count++;
+      5: while (count < 256 && raw_mf1_mem[count] !== '1) count++;
+      6: while (count < 256 && mixed_mf1_mem[count] !== '1) count++;
+      7: while (count < 256 && mixed_mf3_mem[count] !== '1) count++;
+      default: while (count < 256 && raw_mf3_mem[count] !== '1) count++;
+    endcase
+    return count;
+  endfunction
+
+  function automatic logic [703:0] sector_record(int which, int index);
+    case (which)
+      0: return directed_mem[index];
+      1: return random_mem[index];
+      2: return raw_stream_mem[index];
+      default: return mixed_stream_mem[index];
+    endcase
+  endfunction
+
+  function automatic logic [267:0] flit_record(int which, int index);
+    case (which)
+      4: return raw_mf10_mem[index];
+      5: return raw_mf1_mem[index];
+      6: return mixed_mf1_mem[index];
+      7: return mixed_mf3_mem[index];
+      default: return raw_mf3_mem[index];
+    endcase
+  endfunction
+
+  function automatic int flit_record_count(int which);
+    case (which)
+      4: return raw_mf10_count;
+      5: return raw_mf1_count;
+      6: return mixed_mf1_count;
+      7: return mixed_mf3_count;
+      default: return raw_mf3_count;
+    endcase
+  endfunction
+
+  task automatic load_cases();
+    string folder;
+    logic [703:0] record;
+    logic [255:0] data;
+    int count;
+    if (!$value$plusargs("cases=%s", folder)) folder = "tests/cases";
+    for (int i = 0; i < 256; i++) directed_mem[i] = '1;
+    for (int i = 0; i < 1024; i++) random_mem[i] = '1;
+    for (int i = 0; i < 128; i++) raw_stream_mem[i] = '1;
+    for (int i = 0; i < 128; i++) mixed_stream_mem[i] = '1;
+    for (int i = 0; i < 256; i++) raw_mf10_mem[i] = '1;
+    for (int i = 0; i < 256; i++) raw_mf1_mem[i] = '1;
+    for (int i = 0; i < 256; i++) raw_mf3_mem[i] = '1;
+    for (int i = 0; i < 256; i++) mixed_mf1_mem[i] = '1;
+    for (int i = 0; i < 256; i++) mixed_mf3_mem[i] = '1;
+    $readmemh({folder, "/directed.hex"}, directed_mem);
+    $readmemh({folder, "/random.hex"}, random_mem);
+    $readmemh({folder, "/raw_stream.hex"}, raw_stream_mem);
+    $readmemh({folder, "/mixed_stream.hex"}, mixed_stream_mem);
+    $readmemh({folder, "/raw_flits_mf10.hex"}, raw_mf10_mem);
+    $readmemh({folder, "/raw_flits_mf1.hex"}, raw_mf1_mem);
+    $readmemh({folder, "/raw_flits_mf3.hex"}, raw_mf3_mem);
+    $readmemh({folder, "/mixed_flits_mf1.hex"}, mixed_mf1_mem);
+    $readmemh({folder, "/mixed_flits_mf3.hex"}, mixed_mf3_mem);
+    directed_count = count_records(0);
+    random_count = count_records(1);
+    raw_stream_count = count_records(2);
+    mixed_stream_count = count_records(3);
+    raw_mf10_count = count_records(4);
+    raw_mf1_count = count_records(5);
+    mixed_mf1_count = count_records(6);
+    mixed_mf3_count = count_records(7);
+    raw_mf3_count = count_records(8);
+    if (directed_count == 0 || random_count == 0 || raw_stream_count == 0 || mixed_stream_count == 0 || raw_mf10_count == 0
+        || raw_mf1_count == 0 || mixed_mf1_count == 0 || mixed_mf3_count == 0 || raw_mf3_count == 0) begin
+      fail($sformatf("cannot read the cases in %s", folder));
+    end
+
+    // the bench's encoder must agree with the reference model on every case
+    for (int which = 0; which < 4; which++) begin
+      count = which == 0 ? directed_count : which == 1 ? random_count : which == 2 ? raw_stream_count : mixed_stream_count;
+      for (int i = 0; i < count; i++) begin
+        record = sector_record(which, i);
+        data = record[639:384];
+        for (int enable = 0; enable < 16; enable++) begin
+          if (classify(data, 4'(enable)) != record[320 + 4 * enable +: 3]) begin
+            fail($sformatf("bench encoder and reference model disagree on the class of case %0d.%0d, CLASS_ENABLE %h", which, i, enable));
+          end
+        end
+        if (units_for(data, 3'd2) != {128'd0, record[319:192]} || units_for(data, 3'd3) != {64'd0, record[191:0]}) begin
+          fail($sformatf("bench encoder and reference model disagree on the delta units of case %0d.%0d", which, i));
+        end
+      end
+    end
+  endtask
+
+  // clocks
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.909;
+    clk_high_ns = $rtoi(period_ns * 500.0 + 0.5) / 1000.0;
+    clk_low_ns = period_ns - clk_high_ns;
+    clk = 1'b0;
+    forever begin
+      #(clk_low_ns);
+      clk = 1'b1;
+      #(clk_high_ns);
+      clk = 1'b0;
+    end
+  end
+
+  initial begin
+    reg_clk = 1'b0;
+    #1.3;
+    forever begin
+      #2.5;
+      reg_clk = ~reg_clk;
+    end
+  end
+
+  initial begin
+    cycle = 0;
+  end
+
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+  end
+
+  // the return network and the slices, sampled and driven mid-cycle
+
+  always @(negedge clk) begin
+    if (bench_ready) begin
+      sample_return();
+      drive_credits();
+      drive_slices();
+    end
+  end
+
+  task automatic sample_return();
+    link_now = ret_link_up;
+    if (!checks_on) return;
+    if ($isunknown({slice_ready, ret_valid, ret_link_up})) begin
+      fail($sformatf("control output unknown: slice_ready %b ret_valid %b ret_link_up %b", slice_ready, ret_valid, ret_link_up));
+    end
+    if (reset_check_pending && cycle >= reset_fall_cycle + 2) begin
+      reset_check_pending = 1'b0;
+      if (link_now) fail("ret_link_up still high at the second edge after rst_n fell");
+    end
+    if (ready_watch > 0) begin
+      ready_seen |= slice_ready;
+      ready_watch--;
+      if (ready_watch == 0 && (ready_seen & control_now) != control_now) begin
+        fail($sformatf("slice_ready %b still low eight cycles after the core reset", ~ready_seen & control_now));
+      end
+    end
+    if (trace && (slice_ready != ready_traced || link_now != link_previous)) begin
+      $display("%0d slice_ready %b ret_link_up %0d", cycle, slice_ready, link_now);
+    end
+    ready_traced = slice_ready;
+    if (!link_now && link_previous) link_went_down();
+    if (link_now && !link_previous) link_came_up();
+    if (!link_now) link_low_cycles++;
+    for (int m = 0; m < PORTS; m++) begin
+      if (ret_valid[m]) take_flit(m);
+    end
+    link_previous = link_now;
+  endtask
+
+  task automatic link_went_down();
+    if (!link_down_expected) fail("ret_link_up fell without a core reset");
+    link_down_cycle = cycle;
+    link_low_cycles = 0;
+    net_up = 1'b0;
+    for (int n = 0; n < SLICES; n++) exact_on[n] = 1'b0;
+    for (int m = 0; m < PORTS; m++) begin
+      packet_open[m] = 1'b0;
+      sector_open[m] = 1'b0;
+      net_held[m] = 0;
+      net_to_send[m] = 0;
+      net_release[m].delete();
+      net_stray_left[m] = net_stray_cycles;
+      net_force[m] = 1'b0;
+      credit_probe[m] = 1'b0;
+    end
+    for (int q = 0; q < SLICES * PORTS; q++) begin
+      lost_sectors += expected[q].size();
+      expected[q].delete();
+    end
+    for (int n = 0; n < SLICES; n++) begin
+      arrival_port[n].delete();
+      arrival_cycle[n].delete();
+    end
+  endtask
+
+  task automatic link_came_up();
+    if (link_low_cycles < 16) begin
+      fail($sformatf("ret_link_up low for %0d cycles, fewer than 16", link_low_cycles));
+    end
+    for (int n = 0; n < SLICES; n++) begin
+      if (slice_ready[n]) fail($sformatf("slice%0d_ready high in the first cycle after the core reset", n));
+    end
+    ready_watch = 8;
+    ready_seen = 8'd0;
+    link_down_expected = 1'b0;
+    net_up = 1'b1;
+    for (int m = 0; m < PORTS; m++) begin
+      net_held[m] = 0;
+      net_to_send[m] = net_depth[m];
+      net_release[m].delete();
+      net_last_pulse[m] = cycle;
+      flit_count[m] = 32'd0;
+    end
+    for (int n = 0; n < SLICES; n++) sector_count[n] = 32'd0;
+    owned_ports = 4'd0;
+    overflow_expect = 4'd0;
+    control_now = 8'hFF;
+    control_allow = 8'hFF;
+    class_now = 4'hF;
+    max_flits_now = 10;
+    max_flits_old = 10;
+  endtask
+
+  function automatic bit max_flits_changing();
+    return max_flits_busy && (max_flits_change_cycle > cycle || cycle - max_flits_change_cycle < MAX_FLITS_GRACE);
+  endfunction
+
+  function automatic int packet_flit_limit();
+    if (max_flits_changing() && max_flits_old > max_flits_now) return max_flits_old;
+    return max_flits_now;
+  endfunction
+
+  function automatic int packet_flit_limit_low();
+    if (max_flits_changing() && max_flits_old < max_flits_now) return max_flits_old;
+    return max_flits_now;
+  endfunction
+
+  // The next sector of the slice must have joined the packet if it had the
+  // same port, was ready when the last flit was built and fitted the limit.
+  task automatic check_packet_end(int m, int slots);
+    int source;
+    int next;
+    int start_flit;
+    source = packet_src[m];
+    next = packet_last_order[m] + 1;
+    if (packet_last_order[m] < 0 || next >= arrival_port[source].size()) return;
+    start_flit = slots < 4 ? packet_flits[m] : packet_flits[m] + 1;
+    if (arrival_port[source][next] == m && start_flit <= packet_limit_low[m]
+        && arrival_cycle[source][next] + READY_CYCLES <= cycle) begin
+      fail($sformatf("port %0d packet from slice %0d ends although its next sector, taken at cycle %0d, could start in flit %0d",
+                     m, source, arrival_cycle[source][next], start_flit));
+    end
+  endtask
+
+  task automatic take_flit(int m);
+    logic [267:0] record;
+    logic [63:0] slot;
+    int slots;
+    int code;
+    int source;
+    if (!link_now) begin
+      if (cycle - link_down_cycle > RESET_ENTRY_CYCLES) fail($sformatf("flit on port %0d while ret_link_up is low", m));
+      return;
+    end
+    if ($isunknown({ret_last[m], ret_src[m], ret_slots[m]})) begin
+      fail($sformatf("port %0d flit with unknown last, src or slots", m));
+      return;
+    end
+    if (trace) $display("%0d flit port %0d src %0d last %0d slots %0d %h", cycle, m, ret_src[m], ret_last[m], ret_slots[m], ret_flit[m]);
+    flit_count[m] = flit_count[m] + 32'd1;
+    flit_total[m]++;
+    owned_ports[m] = 1'b1;
+
+    // network buffer and credit
+    if (net_held[m] <= 0) begin
+      fail($sformatf("flit on port %0d without a credit", m));
+    end else begin
+      net_held[m]--;
+    end
+    net_release[m].push_back(cycle + 1 + net_turnaround[m]);
+    if (credit_probe[m]) begin
+      credit_probe[m] = 1'b0;
+      credit_latency_samples++;
+      if (cycle - credit_probe_cycle[m] > credit_latency_max) credit_latency_max = cycle - credit_probe_cycle[m];
+      $display("credit latency port %0d: %0d cycles", m, cycle - credit_probe_cycle[m]);
+    end
+
+    // packet rules
+    slots = int'(ret_slots[m]);
+    if (slots < 1 || slots > 4) begin
+      fail($sformatf("port %0d flit with %0d slots", m, slots));
+      return;
+    end
+    if (slots < 4 && (ret_flit[m] >> (64 * slots)) != '0) begin
+      fail($sformatf("port %0d flit bits above slot %0d are not zero", m, slots - 1));
+    end
+    if (!packet_open[m]) begin
+      packet_open[m] = 1'b1;
+      packet_src[m] = int'(ret_src[m]);
+      packet_flits[m] = 0;
+      packet_sectors[m] = 0;
+      packet_first_cycle[m] = cycle;
+      packet_limit[m] = packet_flit_limit();
+      packet_limit_low[m] = packet_flit_limit_low();
+      packet_last_order[m] = -1;
+    end else if (int'(ret_src[m]) != packet_src[m]) begin
+      fail($sformatf("port %0d packet from slice %0d interleaved with a flit from slice %0d", m, packet_src[m], ret_src[m]));
+    end
+    packet_flits[m]++;
+    if (!ret_last[m] && slots != 4) begin
+      fail($sformatf("port %0d flit %0d of a packet has %0d slots and is not the last", m, packet_flits[m], slots));
+    end
+
+    // the reference model's packing
+    source = int'(ret_src[m]);
+    if (exact_on[source]) begin
+      record = flit_record(exact_file[source], exact_index[source]);
+      if (record[267:264] != 4'(m) || record[260] != ret_last[m] || record[259:256] != 4'(slots) || record[255:0] != ret_flit[m]) begin
+        fail($sformatf("slice %0d flit %0d on port %0d differs from the reference model: last %0d slots %0d, expected last %0d slots %0d%s",
+                       source, exact_index[source], m, ret_last[m], slots, record[260], record[259:256],
+                       record[255:0] != ret_flit[m] ? ", slot contents differ" : ""));
+      end
+      exact_index[source]++;
+      if (exact_index[source] >= flit_record_count(exact_file[source])) exact_on[source] = 1'b0;
+    end
+
+    // slots to sectors
+    for (int s = 0; s < slots; s++) begin
+      slot = ret_flit[m][64 * s +: 64];
+      if (!sector_open[m]) begin
+        code = int'(slot[4:2]);
+        if (code > 4) begin
+          fail($sformatf("port %0d header slot with class code %0d", m, code));
+          code = 4;
+        end
+        if (slot[1:0] != 2'(m)) begin
+          fail($sformatf("port %0d carries a sector for port %0d", m, slot[1:0]));
+        end
+        if (packet_flits[m] > packet_limit[m]) begin
+          fail($sformatf("port %0d sector starts in flit %0d of a packet, above MAX_FLITS %0d", m, packet_flits[m], packet_limit[m]));
+        end
+        sector_open[m] = 1'b1;
+        sector_header[m] = slot;
+        sector_units_left[m] = code;
+        sector_unit_index[m] = 0;
+        sector_units[m] = '0;
+        sector_first_cycle[m] = cycle;
+      end else begin
+        sector_units[m][64 * sector_unit_index[m] +: 64] = slot;
+        sector_unit_index[m]++;
+        sector_units_left[m]--;
+      end
+      if (sector_units_left[m] == 0) begin
+        sector_open[m] = 1'b0;
+        packet_sectors[m]++;
+        check_sector(m);
+      end
+    end
+    if (ret_last[m]) begin
+      if (sector_open[m]) begin
+        fail($sformatf("port %0d packet ends inside a sector", m));
+        sector_open[m] = 1'b0;
+      end
+      check_packet_end(m, slots);
+      packet_log[m].push_back('{src: packet_src[m], flits: packet_flits[m], sectors: packet_sectors[m],
+                                first_cycle: packet_first_cycle[m], last_cycle: cycle});
+      packet_open[m] = 1'b0;
+    end
+  endtask
+
+  task automatic check_sector(int m);
+    sector_t entry;
+    logic [2:0] code;
+    logic [2:0] code_old;
+    logic [2:0] code_new;
+    int queue;
+    queue = packet_src[m] * PORTS + m;
+    code = sector_header[m][4:2];
+    if (expected[queue].size() == 0) begin
+      fail($sformatf("port %0d unexpected sector from slice %0d, header slot %h", m, packet_src[m], sector_header[m]));
+      return;
+    end
+    entry = expected[queue].pop_front();
+    packet_last_order[m] = entry.order;
+    if (sector_header[m] != {entry.header[63:5], code, entry.header[1:0]}) begin
+      fail($sformatf("port %0d slice %0d header slot %h, expected %h with class code in 4:2 (sector order or header)",
+                     m, packet_src[m], sector_header[m], {entry.header[63:5], 3'd0, entry.header[1:0]}));
+      return;
+    end
+    code_old = classify(entry.data, entry.enable_old);
+    code_new = classify(entry.data, entry.enable_new);
+    if (code != code_old && code != code_new) begin
+      fail($sformatf("port %0d slice %0d header %h class %0d, expected %0d (CLASS_ENABLE %h) or %0d (CLASS_ENABLE %h)",
+                     m, packet_src[m], sector_header[m], code, code_old, entry.enable_old, code_new, entry.enable_new));
+      return;
+    end
+    if (sector_units[m] != units_for(entry.data, code)) begin
+      fail($sformatf("port %0d slice %0d header %h class %0d units %h, expected %h",
+                     m, packet_src[m], sector_header[m], code, sector_units[m], units_for(entry.data, code)));
+    end
+    if (entry.measure) begin
+      sector_latency[packet_src[m]] = sector_first_cycle[m] - entry.transfer_cycle;
+      if (sector_latency[packet_src[m]] > measured_worst) measured_worst = sector_latency[packet_src[m]];
+    end
+  endtask
+
+  task automatic drive_credits();
+    bit pulse;
+    for (int m = 0; m < PORTS; m++) begin
+      pulse = 1'b0;
+      if (net_up) begin
+        if (net_release[m].size() > 0 && net_release[m][0] <= cycle && $urandom_range(99) < net_drain_pct[m]) begin
+          void'(net_release[m].pop_front());
+          net_to_send[m]++;
+        end
+        if (net_force[m]) begin
+          net_force[m] = 1'b0;
+          pulse = 1'b1;
+          credit_probe[m] = 1'b1;
+          credit_probe_cycle[m] = cycle + 1;
+        end else if (net_to_send[m] > 0 && !net_hold[m] && cycle - net_last_pulse[m] >= net_pace[m]) begin
+          net_to_send[m]--;
+          pulse = 1'b1;
+        end
+        if (pulse) begin
+          net_held[m]++;
+          net_last_pulse[m] = cycle;
+        end
+      end else if (net_stray_left[m] > 0) begin
+        net_stray_left[m]--;
+        pulse = 1'b1;
+      end else if (net_early) begin
+        pulse = 1'b1;
+      end
+      ret_credit[m] = pulse;
+    end
+  endtask
+
+  function automatic int next_port(int n);
+    int port;
+    case (port_mode[n])
+      PORT_RANDOM_RUNS: begin
+        if (port_run_left[n] <= 0) begin
+          port_current[n] = $urandom_range(PORTS - 1);
+          port_run_left[n] = $urandom_range(8, 1);
+        end
+        port_run_left[n]--;
+        port = port_current[n];
+      end
+      PORT_CYCLE: begin
+        port = port_current[n];
+        port_current[n] = (port_current[n] + 1) % PORTS;
+      end
+      PORT_SCRIPT: begin
+        if (port_script[n].size() > 0) port = port_script[n].pop_front();
+        else port = port_fixed[n];
+      end
+      default: port = port_fixed[n];
+    endcase
+    return port;
+  endfunction
+
+  task automatic make_offer(int n);
+    logic [703:0] record;
+    logic [63:0] header;
+    int port;
+    header = {3'(n), 20'(sequence_number[n]), 36'({$urandom, $urandom}), 5'd0};
+    if (header_junk) header[4:2] = 3'($urandom);
+    sequence_number[n]++;
+    case (source_mode[n])
+      SOURCE_RANDOM_FILE: begin
+        record = random_mem[source_index[n] % random_count];
+        offer_data[n] = record[639:384];
+      end
+      SOURCE_DIRECTED_FILE: begin
+        record = directed_mem[source_index[n] % directed_count];
+        offer_data[n] = record[639:384];
+        header[4:2] = record[644:642];
+      end
+      SOURCE_RAW_STREAM, SOURCE_MIXED_STREAM: begin
+        record = source_mode[n] == SOURCE_RAW_STREAM ? raw_stream_mem[source_index[n] % raw_stream_count]
+                                                     : mixed_stream_mem[source_index[n] % mixed_stream_count];
+        offer_data[n] = record[639:384];
+        header = record[703:640];
+      end
+      default: offer_data[n] = generate_sector(class_script[n].size() > 0 ? class_script[n].pop_front() : source_class[n]);
+    endcase
+    source_index[n] += source_stride[n];
+    if (source_mode[n] != SOURCE_RAW_STREAM && source_mode[n] != SOURCE_MIXED_STREAM) begin
+      port = next_port(n);
+      header[1:0] = 2'(port);
+    end
+    offer_header[n] = header;
+    offer_measure[n] = measure_request[n] || measure_all[n];
+    measure_request[n] = 1'b0;
+    have_offer[n] = 1'b1;
+    if (source_remaining[n] > 0) source_remaining[n]--;
+  endtask
+
+  task automatic accept(int n);
+    sector_t entry;
+    int port;
+    if (!control_allow[n]) fail($sformatf("slice %0d transfer while its partition is disabled", n));
+    have_offer[n] = 1'b0;
+    if (!link_now || !transfer_link[n]) begin
+      if (cycle - link_down_cycle > RESET_ENTRY_CYCLES) begin
+        fail($sformatf("slice %0d transfer while its partition is in reset", n));
+      end
+      lost_sectors++;
+      return;
+    end
+    port = int'(slice_header[n][1:0]);
+    if (trace) $display("%0d transfer slice %0d header %h data %h", cycle, n, slice_header[n], slice_data[n]);
+    entry.header = slice_header[n];
+    entry.data = slice_data[n];
+    entry.enable_old = class_now;
+    entry.enable_new = class_window ? class_pending : class_now;
+    entry.measure = pin_measure[n];
+    entry.transfer_cycle = cycle;
+    entry.order = arrival_port[n].size();
+    arrival_port[n].push_back(port);
+    arrival_cycle[n].push_back(cycle);
+    expected[n * PORTS + port].push_back(entry);
+    sector_count[n] = sector_count[n] + 32'd1;
+    sector_total[n]++;
+    if (rate_window) rate_window_sectors[n]++;
+  endtask
+
+  task automatic drive_slices();
+    bit valid;
+    if (rate_window) rate_window_cycles++;
+    for (int n = 0; n < SLICES; n++) begin
+      if (transfer_pending[n]) accept(n);
+      transfer_pending[n] = 1'b0;
+      if (source_mode[n] != SOURCE_IDLE && !have_offer[n] && source_remaining[n] != 0) make_offer(n);
+      valid = source_mode[n] != SOURCE_IDLE && have_offer[n] && $urandom_range(99) < source_valid_pct[n];
+      slice_valid[n] = valid;
+      slice_header[n] = offer_header[n];
+      slice_data[n] = offer_data[n];
+      pin_measure[n] = offer_measure[n];
+      transfer_pending[n] = valid && slice_ready[n] === 1'b1;
+      transfer_link[n] = link_now;
+    end
+  endtask
+
+  // register port monitor
+
+  always @(posedge reg_clk) begin
+    reg_req_at_edge = reg_req;
+    reg_rst_at_edge = reg_rst_n;
+  end
+
+  always @(negedge reg_clk) begin
+    if (reg_checks_on) check_register_port();
+  end
+
+  task automatic check_register_port();
+    if (!reg_rst_at_edge) begin
+      reg_reset_cycles++;
+      reg_since_reset = 0;
+    end else begin
+      reg_reset_cycles = 0;
+      reg_since_reset++;
+    end
+    if ($isunknown(reg_ack)) fail("reg_ack unknown");
+    if (reg_reset_cycles > 3 && reg_ack) fail("reg_ack high while reg_rst_n is low");
+    if (reg_since_reset > 3) begin
+      if (reg_ack && !reg_ack_previous && !reg_req_at_edge) fail("reg_ack rose without a request");
+      if (!reg_ack && reg_ack_previous && reg_req_at_edge) fail("reg_ack fell while reg_req is high");
+      if (!reg_ack && reg_rdata != 32'd0) fail($sformatf("reg_rdata %h without reg_ack", reg_rdata));
+      if (reg_ack && reg_current_write && reg_rdata != 32'd0) fail($sformatf("reg_rdata %h after a write", reg_rdata));
+      if (reg_ack && reg_ack_previous && reg_rdata != reg_rdata_previous) fail("reg_rdata changed while reg_ack is high");
+    end
+    reg_ack_previous = reg_ack;
+    reg_rdata_previous = reg_rdata;
+  endtask
+
+  // register access
+
+  task automatic register_access(input bit write, input logic [7:0] address, input logic [31:0] wdata, output logic [31:0] rdata);
+    int waited;
+    @(negedge reg_clk);
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = wdata;
+    reg_current_write = write;
+    reg_req = 1'b1;
+    waited = 0;
+    rdata = 32'd0;
+    forever begin
+      @(negedge reg_clk);
+      if (reg_ack) break;
+      waited++;
+      if (waited > 400) begin
+        fail($sformatf("no reg_ack for the %s of address %h", write ? "write" : "read", address));
+        break;
+      end
+    end
+    rdata = reg_rdata;
+    reg_req = 1'b0;
+
+    // address, data and direction are free once the acknowledge is seen
+    reg_write = 1'($urandom);
+    reg_addr = 8'($urandom);
+    reg_wdata = $urandom;
+    waited = 0;
+    forever begin
+      @(negedge reg_clk);
+      if (!reg_ack) break;
+      waited++;
+      if (waited > 400) begin
+        fail($sformatf("reg_ack stays high after the %s of address %h", write ? "write" : "read", address));
+        break;
+      end
+    end
+  endtask
+
+  task automatic register_read(input logic [7:0] address, output logic [31:0] rdata);
+    register_access(1'b0, address, 32'd0, rdata);
+  endtask
+
+  task automatic register_write(input logic [7:0] address, input logic [31:0] wdata);
+    logic [31:0] ignored;
+    register_access(1'b1, address, wdata, ignored);
+  endtask
+
+  task automatic expect_register(input logic [7:0] address, input logic [31:0] value, input string what);
+    logic [31:0] rdata;
+    register_read(address, rdata);
+    if (rdata !== value) fail($sformatf("%s: address %h reads %h, expected %h", what, address, rdata, value));
+  endtask
+
+  task automatic write_control(input logic [7:0] value);
+    control_allow = control_now | value;
+    register_write(ADDR_CONTROL, {24'd0, value});
+    control_now = value;
+    control_allow = value;
+  endtask
+
+  // Sectors taken shortly before the request or before its acknowledge may
+  // be classified with either value.
+  task automatic write_class_enable(input logic [3:0] value);
+    class_pending = value;
+    class_window = 1'b1;
+    for (int q = 0; q < SLICES * PORTS; q++) begin
+      for (int i = 0; i < expected[q].size(); i++) begin
+        if (expected[q][i].transfer_cycle >= cycle - 12) expected[q][i].enable_new = value;
+      end
+    end
+    register_write(ADDR_CLASS_ENABLE, {28'd0, value});
+    class_now = value;
+    class_window = 1'b0;
+  endtask
+
+  // A packet open in traffic at the write may use either limit.
+  task automatic write_max_flits(input logic [31:0] value);
+    max_flits_busy = traffic_pending();
+    max_flits_old = max_flits_now;
+    max_flits_now = value[3:0] == 4'd0 ? 1 : int'(value[3:0]);
+    max_flits_change_cycle = cycle + 1000000;
+    register_write(ADDR_MAX_FLITS, value);
+    max_flits_change_cycle = cycle;
+  endtask
+
+  // sequencing helpers
+
+  task automatic cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  function automatic bit traffic_pending();
+    for (int q = 0; q < SLICES * PORTS; q++) begin
+      if (expected[q].size() > 0) return 1'b1;
+    end
+    for (int n = 0; n < SLICES; n++) begin
+      if (source_mode[n] != SOURCE_IDLE && source_remaining[n] != 0) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic int pending_sectors();
+    int count;
+    count = 0;
+    for (int q = 0; q < SLICES * PORTS; q++) count += expected[q].size();
+    return count;
+  endfunction
+
+  task automatic start_source(int n, int mode, int count, int port, int valid_pct, int class_code = GENERATED_MIXED,
+                              int which_port_mode = PORT_FIXED);
+    source_mode[n] = mode;
+    source_remaining[n] = count;
+    port_fixed[n] = port;
+    port_current[n] = port;
+    port_mode[n] = which_port_mode;
+    port_run_left[n] = 0;
+    source_valid_pct[n] = valid_pct;
+    source_class[n] = class_code;
+    source_index[n] = mode == SOURCE_RANDOM_FILE ? n * 61 : 0;
+    source_stride[n] = 1;
+    have_offer[n] = 1'b0;
+  endtask
+
+  task automatic stop_source(int n);
+    source_mode[n] = SOURCE_IDLE;
+    have_offer[n] = 1'b0;
+  endtask
+
+  function automatic bit source_done(int n);
+    return source_mode[n] == SOURCE_IDLE || (source_remaining[n] == 0 && !have_offer[n]);
+  endfunction
+
+  task automatic wait_sources_done(int limit);
+    int waited;
+    bit done;
+    waited = 0;
+    forever begin
+      done = 1'b1;
+      for (int n = 0; n < SLICES; n++) if (!source_done(n)) done = 1'b0;
+      if (done) break;
+      cycles(1);
+      waited++;
+      if (waited > limit) begin
+        fail("slices could not deliver their sectors in time");
+        break;
+      end
+    end
+  endtask
+
+  // Stops the slices and waits until every accepted sector has left and the
+  // network has returned its credits, so that counters can be compared.
+  task automatic drain(int limit = 3000);
+    int waited;
+    bit busy;
+    for (int n = 0; n < SLICES; n++) stop_source(n);
+    for (int m = 0; m < PORTS; m++) net_hold[m] = 1'b0;
+    waited = 0;
+    forever begin
+      cycles(1);
+      busy = pending_sectors() > 0;
+      for (int m = 0; m < PORTS; m++) begin
+        if (packet_open[m] || net_release[m].size() > 0 || net_to_send[m] > 0) busy = 1'b1;
+      end
+      if (!busy) break;
+      waited++;
+      if (waited > limit) begin
+        for (int q = 0; q < SLICES * PORTS; q++) begin
+          if (expected[q].size() > 0) begin
+            $display("slice %0d port %0d: %0d sectors not delivered", q / PORTS, q % PORTS, expected[q].size());
+          end
+        end
+        fail("sectors not delivered, the block is stuck");
+        break;
+      end
+    end
+    cycles(24);
+  endtask
+
+  task automatic check_counters(input string what);
+    logic [31:0] expected_credits;
+    expect_register(ADDR_STATUS, {20'd0, owned_ports, 8'hFF}, {what, ", STATUS"});
+    expect_register(ADDR_CREDIT_OVERFLOW, {28'd0, overflow_expect}, {what, ", CREDIT_OVERFLOW"});
+    for (int m = 0; m < PORTS; m++) begin
+      expected_credits = net_held[m];
+      if (owned_ports[m]) expected_credits = expected_credits > CREDIT_WINDOW ? expected_credits - CREDIT_WINDOW : 0;
+      if (expected_credits > COUNTER_MAX) expected_credits = COUNTER_MAX;
+      expect_register(ADDR_CREDIT_COUNT + 8'(m), expected_credits, $sformatf("%s, CREDIT_COUNT port %0d", what, m));
+    end
+    for (int n = 0; n < SLICES; n++) begin
+      expect_register(ADDR_SECTOR_COUNT + 8'(n), sector_count[n], $sformatf("%s, SECTOR_COUNT slice %0d", what, n));
+    end
+    for (int m = 0; m < PORTS; m++) begin
+      expect_register(ADDR_FLIT_COUNT + 8'(m), flit_count[m], $sformatf("%s, FLIT_COUNT port %0d", what, m));
+    end
+  endtask
+
+  task automatic wait_link_up(int limit);
+    int waited;
+    waited = 0;
+    while (!(link_now && link_previous)) begin
+      cycles(1);
+      waited++;
+      if (waited > limit) begin
+        fail("ret_link_up does not rise after the core reset");
+        break;
+      end
+    end
+  endtask
+
+  // Asserts rst_n a quarter period after a falling edge of clk, so that
+  // the next rising edge is the first one to see it.
+  task automatic core_reset(int low_cycles, int stray_cycles = 0);
+    @(negedge clk);
+    #(period_ns * 0.25);
+    link_down_expected = 1'b1;
+    net_stray_cycles = stray_cycles;
+    reset_fall_cycle = cycle;
+    reset_check_pending = 1'b1;
+    rst_n = 1'b0;
+    repeat (low_cycles) @(negedge clk);
+    #(period_ns * 0.25);
+    rst_n = 1'b1;
+    wait_link_up(200);
+  endtask
+
+  task automatic power_up();
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    link_down_expected = 1'b1;
+    repeat (8) @(negedge clk);
+    checks_on = 1'b1;
+    repeat (4) @(negedge reg_clk);
+    reg_checks_on = 1'b1;
+    repeat (2) @(negedge reg_clk);
+    #0.7;
+    reg_rst_n = 1'b1;
+    @(negedge clk);
+    #(period_ns * 0.25);
+    rst_n = 1'b1;
+    wait_link_up(200);
+    cycles(4);
+  endtask
+
+  task automatic finish_run();
+    if (errors == 0) begin
+      $display("run %s: %0d sectors accepted, %0d flits, %0d lost to resets, %0d cycles",
+               test_name, sector_total.sum(), flit_total.sum(), lost_sectors, cycle);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL run %s with %0d errors", test_name, errors);
+      $fatal(1, "run %s failed", test_name);
+    end
+    $finish;
+  endtask
+
+  task automatic figure(input string name, input int value);
+    $display("FIGURE %s %0d", name, value);
+  endtask
+
+  // runs
+
+  task automatic run_workload();
+    real start_ns;
+    int start_sectors;
+    int start_cycle;
+    for (int m = 0; m < PORTS; m++) begin
+      net_depth[m] = 12 + 4 * m;
+      net_turnaround[m] = m;
+      net_drain_pct[m] = 90;
+    end
+    power_up();
+    header_junk = 1'b1;
+    for (int n = 0; n < SLICES; n++) begin
+      start_source(n, n % 2 == 0 ? SOURCE_RANDOM_FILE : SOURCE_GENERATED, -1, 0, 85, GENERATED_MIXED, PORT_RANDOM_RUNS);
+    end
+    cycles(100);
+    start_ns = $realtime;
+    start_cycle = cycle;
+    start_sectors = sector_total.sum();
+    cycles(3000);
+    figure("workload_start_ns", $rtoi(start_ns));
+    figure("workload_end_ns", $rtoi($realtime));
+    $display("workload: %0d sectors in %0d cycles on eight slices", sector_total.sum() - start_sectors, cycle - start_cycle);
+    drain();
+    check_counters("after the workload");
+  endtask
+
+  task automatic run_classes();
+    logic [3:0] enables [16] = '{4'hF, 4'h0, 4'h1, 4'h2, 4'h4, 4'h8, 4'h5, 4'hA, 4'h3, 4'hC, 4'h6, 4'h9, 4'h7, 4'hE, 4'hB, 4'hD};
+    for (int m = 0; m < PORTS; m++) begin
+      net_depth[m] = 16;
+      net_turnaround[m] = 1;
+      net_drain_pct[m] = 100;
+    end
+    power_up();
+
+    // every class under every enable, quiescent changes
+    foreach (enables[k]) begin
+      write_class_enable(enables[k]);
+      for (int n = 0; n < SLICES; n++) begin
+        start_source(n, SOURCE_DIRECTED_FILE, (directed_count + SLICES - 1 - n) / SLICES, n % PORTS, 100);
+        source_index[n] = n;
+        source_stride[n] = SLICES;
+      end
+      wait_sources_done(400);
+      drain(1000);
+    end
+
+    // enables changed in traffic
+    header_junk = 1'b1;
+    for (int n = 0; n < SLICES; n++) begin
+      start_source(n, SOURCE_RANDOM_FILE, -1, n % PORTS, 90, GENERATED_MIXED, PORT_RANDOM_RUNS);
+    end
+    foreach (enables[k]) begin
+      if (k % 2 == 1) begin
+        cycles(60);
+        write_class_enable(enables[k]);
+      end
+    end
+    cycles(60);
+    write_class_enable(4'hF);
+    drain();
+    check_counters("after the class runs");
+  endtask
+
+  task automatic open_rate_window();
+    rate_window_cycles = 0;
+    for (int n = 0; n < SLICES; n++) rate_window_sectors[n] = 0;
+    rate_window = 1'b1;
+  endtask
+
+  task automatic run_rate();
+    int n;
+    int rate;
+    int worst;
+    int cycling_worst;
+    for (int m = 0; m < PORTS; m++) begin
+      net_depth[m] = 6;
+      net_turnaround[m] = 0;
+      net_drain_pct[m] = 100;
+    end
+    power_up();
+
+    // one partition per free port, delta16 streams on even slices and delta8 streams on odd ones
+    worst = 100;
+    for (int group = 0; group < 2; group++) begin
+      for (int k = 0; k < PORTS; k++) begin
+        n = group * PORTS + k;
+        start_source(n, SOURCE_GENERATED, -1, k, 100, n % 2 == 0 ? 3 : 2);
+      end
+      cycles(200);
+      open_rate_window();
+      cycles(600);
+      rate_window = 1'b0;
+      for (int k = 0; k < PORTS; k++) begin
+        n = group * PORTS + k;
+        rate = 100 * rate_window_sectors[n] / rate_window_cycles;
+        $display("rate: slice %0d %s stream on port %0d, %0d sectors in %0d cycles with six credits",
+                 n, n % 2 == 0 ? "delta16" : "delta8", k, rate_window_sectors[n], rate_window_cycles);
+        if (rate < worst) worst = rate;
+      end
+      drain();
+    end
+    figure("sector_rate_pct", worst);
+    if (worst < 100) fail($sformatf("sector rate %0d per 100 cycles, below the target of 100", worst));
+
+    // a lone slice cycling through four free ports
+    cycling_worst = 100;
+    for (n = 0; n < SLICES; n++) begin
+      start_source(n, SOURCE_GENERATED, -1, 0, 100, 3, PORT_CYCLE);
+      cycles(60);
+      open_rate_window();
+      cycles(200);
+      rate_window = 1'b0;
+      rate = 100 * rate_window_sectors[n] / rate_window_cycles;
+      if (rate < cycling_worst) cycling_worst = rate;
+      drain(500);
+    end
+    $display("rate: %0d sectors per 100 cycles from a lone slice cycling through the ports", cycling_worst);
+    if (cycling_worst < 100) fail($sformatf("a lone slice cycling through free ports is taken at %0d per 100 cycles", cycling_worst));
+    check_counters("after the rate streams");
+  endtask
+
+  task automatic measure_one(int n, int port, int class_code, string what);
+    sector_latency[n] = -1;
+    measure_request[n] = 1'b1;
+    start_source(n, SOURCE_GENERATED, 1, port, 100, class_code);
+    cycles(50);
+    if (sector_latency[n] < 0) fail($sformatf("no latency measured for slice %0d", n));
+    else $display("sector latency slice %0d port %0d, %s: %0d cycles", n, port, what, sector_latency[n]);
+  endtask
+
+  task automatic run_latency();
+    int n;
+    int worst;
+    int flits_before;
+    int bursts [6][$] = '{'{0}, '{0, 0, 0}, '{0, 0, 0, 0, 0, 0}, '{1, 1, 0, 1}, '{2, 0, 0, 1, 0}, '{3, 0, 0, 0, 0, 2, 1}};
+    for (int m = 0; m < PORTS; m++) begin
+      net_depth[m] = 8;
+      net_turnaround[m] = 1;
+      net_drain_pct[m] = 100;
+    end
+    power_up();
+    cycles(20);
+
+    // sector to first flit from an idle port: lock not held, held, then held by another idle partition
+    measured_worst = 0;
+    for (int k = 0; k < PORTS; k++) measure_one(k, k, 3, "lock not held");
+    for (int k = 0; k < PORTS; k++) measure_one(k, k, 4, "lock held");
+    for (int k = 0; k < PORTS; k++) measure_one(k + PORTS, k, 2, "lock held by an idle partition");
+    worst = measured_worst;
+    figure("sector_latency_cycles", worst);
+    if (worst > 14) fail($sformatf("sector latency %0d cycles, above the target of 14", worst));
+
+    // short bursts of small sectors, each sector within the target
+    measured_worst = 0;
+    for (int group = 0; group < 2; group++) begin
+      foreach (bursts[b]) begin
+        for (int k = 0; k < PORTS; k++) begin
+          n = group * PORTS + k;
+          class_script[n] = bursts[b];
+          measure_all[n] = 1'b1;
+          start_source(n, SOURCE_GENERATED, bursts[b].size(), k, 100, 0);
+        end
+        cycles(40);
+        if (pending_sectors() != 0) fail($sformatf("a burst of %0d small sectors is not sent within 40 cycles", bursts[b].size()));
+      end
+      for (int k = 0; k < PORTS; k++) measure_all[group * PORTS + k] = 1'b0;
+    end
+    $display("sector latency in short bursts of small sectors: at most %0d cycles", measured_worst);
+    if (measured_worst > 14) fail($sformatf("sector latency %0d cycles in a short burst, above the target of 14", measured_worst));
+
+    // credit to flit, every partition starved of credits
+    for (int m = 0; m < PORTS; m++) net_hold[m] = 1'b1;
+    core_reset(20);
+    flits_before = flit_total.sum();
+    for (int k = 0; k < PORTS; k++) start_source(k + PORTS, SOURCE_GENERATED, 6, k, 100, 3);
+    cycles(60);
+    if (flit_total.sum() != flits_before) fail("flits sent before any credit was granted");
+    credit_latency_max = 0;
+    credit_latency_samples = 0;
+    for (int k = 0; k < PORTS; k++) begin
+      for (int probe = 0; probe < 3; probe++) begin
+        net_force[k] = 1'b1;
+        cycles(30);
+      end
+    end
+    if (credit_latency_samples != 3 * PORTS) fail($sformatf("%0d of %0d credit pulses used", credit_latency_samples, 3 * PORTS));
+    figure("credit_latency_cycles", credit_latency_max);
+    if (credit_latency_max > 5) fail($sformatf("credit latency %0d cycles, above the target of 5", credit_latency_max));
+    drain();
+    check_counters("after the latency probes");
+  endtask
+
+  // A slice is backlogged when its header queue has refused it for a while,
+  // or when it has handed over every sector and they have settled.
+  task automatic wait_until_backlogged(int n, int limit);
+    int low;
+    int settled;
+    int waited;
+    low = 0;
+    settled = 0;
+    waited = 0;
+    while (low < 8 && settled < 16 && waited < limit) begin
+      cycles(1);
+      waited++;
+      if (slice_ready[n] == 1'b0 && slice_valid[n]) low++;
+      if (source_done(n)) settled++;
+    end
+    if (low < 8 && settled < 16) fail($sformatf("slice %0d never backlogged", n));
+  endtask
+
+  task automatic start_exact(int n, int which);
+    exact_on[n] = 1'b1;
+    exact_file[n] = which;
+    exact_index[n] = 0;
+  endtask
+
+  task automatic finish_exact(int n, string what);
+    if (exact_on[n] || exact_index[n] != flit_record_count(exact_file[n])) begin
+      fail($sformatf("%s: %0d of %0d reference flits seen from slice %0d", what, exact_index[n], flit_record_count(exact_file[n]), n));
+    end
+    exact_on[n] = 1'b0;
+  endtask
+
+  // Every slice offers a stream from the reference model or raw sectors,
+  // and all credits are held until every header queue is full.
+  task automatic start_backlogged(int even_file, int odd_file, int odd_mode);
+    for (int n = 0; n < SLICES; n++) begin
+      if (n % 2 == 0) begin
+        start_exact(n, even_file);
+        start_source(n, SOURCE_RAW_STREAM, raw_stream_count, 0, 100);
+      end else if (odd_file >= 0) begin
+        start_exact(n, odd_file);
+        start_source(n, SOURCE_MIXED_STREAM, mixed_stream_count, 1, 100);
+      end else begin
+        start_source(n, SOURCE_GENERATED, odd_mode, 1 + (n / 2) % 3, 100, 4);
+      end
+    end
+    for (int n = 0; n < SLICES; n++) wait_until_backlogged(n, 400);
+    for (int m = 0; m < PORTS; m++) net_hold[m] = 1'b0;
+  endtask
+
+  task automatic finish_backlogged(string what);
+    for (int n = 0; n < SLICES; n++) begin
+      if (exact_file[n] >= 0 && (exact_on[n] || exact_index[n] > 0)) finish_exact(n, what);
+      exact_index[n] = 0;
+    end
+  endtask
+
+  function automatic int flits_per_100(int m, int first_packet, int last_packet);
+    int flits;
+    int sectors;
+    flits = 0;
+    sectors = 0;
+    for (int k = first_packet; k <= last_packet && k < packet_log[m].size(); k++) begin
+      flits += packet_log[m][k].flits;
+      sectors += packet_log[m][k].sectors;
+    end
+    if (sectors == 0) return 0;
+    return (100 * flits + sectors - 1) / sectors;
+  endfunction
+
+  task automatic run_raw();
+    int flits;
+    int sectors;
+    int ratio;
+    for (int m = 0; m < PORTS; m++) begin
+      net_depth[m] = 16;
+      net_turnaround[m] = 0;
+      net_drain_pct[m] = 100;
+      net_hold[m] = 1'b1;
+    end
+    power_up();
+
+    // the model's raw stream on the even slices, raw sectors to ports 1 to 3 on the odd ones
+    start_backlogged(RAW_MF10, -1, 96);
+    wait_sources_done(3000);
+    drain();
+    finish_backlogged("raw stream, MAX_FLITS 10");
+    flits = 0;
+    sectors = 0;
+    for (int m = 0; m < PORTS; m++) begin
+      for (int k = 0; k < packet_log[m].size(); k++) begin
+        flits += packet_log[m][k].flits;
+        sectors += packet_log[m][k].sectors;
+        if (packet_log[m][k].flits != 10 || packet_log[m][k].sectors != 8) begin
+          fail($sformatf("port %0d packet %0d from slice %0d has %0d flits and %0d raw sectors, expected 10 and 8",
+                         m, k, packet_log[m][k].src, packet_log[m][k].flits, packet_log[m][k].sectors));
+        end
+      end
+    end
+    ratio = sectors == 0 ? 0 : (100 * flits + sectors - 1) / sectors;
+    $display("raw: %0d flits for %0d sectors from eight slices", flits, sectors);
+    figure("raw_flits_per_100_sectors", ratio);
+    if (ratio > 125) fail($sformatf("raw streams take %0d flits per 100 sectors, above the target of 125", ratio));
+    check_counters("after the raw streams");
+  endtask
+
+  task automatic check_alternation(int m, int first, int a, int b, int sectors_each, int full_flits, int full_sectors, string what);
+    int seen [2];
+    int which;
+    seen[0] = 0;
+    seen[1] = 0;
+    for (int k = first; k < packet_log[m].size(); k++) begin
+      if (seen[0] >= sectors_each || seen[1] >= sectors_each) break;
+      if (k > first && packet_log[m][k].src == packet_log[m][k - 1].src) begin
+        fail($sformatf("%s: packet %0d on port %0d from slice %0d again while slice %0d waits", what, k, m,
+                       packet_log[m][k].src, packet_log[m][k].src == a ? b : a));
+      end
+      which = packet_log[m][k].src == a ? 0 : 1;
+      seen[which] += packet_log[m][k].sectors;
+      if (k >= first + 2 && seen[0] < sectors_each && seen[1] < sectors_each
+          && (packet_log[m][k].flits != full_flits || packet_log[m][k].sectors != full_sectors)) begin
+        fail($sformatf("%s: packet %0d on port %0d has %0d flits and %0d sectors, expected %0d and %0d", what, k, m,
+                       packet_log[m][k].flits, packet_log[m][k].sectors, full_flits, full_sectors));
+      end
+    end
+  endtask
+
+  // Holds every port's credits through a core reset, so that the slices
+  // fill their header queues before the first flit is built.
+  task automatic restart_starved(logic [31:0] max_flits);
+    for (int m = 0; m < PORTS; m++) net_hold[m] = 1'b1;
+    core_reset(20);
+    write_max_flits(max_flits);
+  endtask
+
+  task automatic check_packet_shapes(int first [PORTS], int flits, int sectors, string what);
+    for (int m = 0; m < PORTS; m++) begin
+      for (int k = first[m]; k < packet_log[m].size(); k++) begin
+        if (packet_log[m][k].flits != flits || packet_log[m][k].sectors != sectors) begin
+          fail($sformatf("%s: port %0d packet from slice %0d has %0d flits and %0d sectors, expected %0d and %0d",
+                         what, m, packet_log[m][k].src, packet_log[m][k].flits, packet_log[m][k].sectors, flits, sectors));
+        end
+      end
+    end
+  endtask
+
+  task automatic run_maxflits();
+    int first [PORTS];
+    for (int m = 0; m < PORTS; m++) begin
+      net_depth[m] = 12;
+      net_turnaround[m] = 0;
+      net_drain_pct[m] = 100;
+      net_hold[m] = 1'b1;
+    end
+    power_up();
+
+    // MAX_FLITS 1, the model's raw and mixed streams with every next sector ready
+    write_max_flits(1);
+    net_pace[1] = 2;
+    start_backlogged(RAW_MF1, MIXED_MF1, 0);
+    wait_sources_done(3000);
+    drain();
+    finish_backlogged("MAX_FLITS 1");
+
+    // MAX_FLITS 3
+    restart_starved(3);
+    start_backlogged(RAW_MF3, MIXED_MF3, 0);
+    wait_sources_done(3000);
+    drain();
+    finish_backlogged("MAX_FLITS 3");
+    net_pace[1] = 0;
+
+    // MAX_FLITS 15 holds twelve raw sectors
+    restart_starved(15);
+    foreach (first[m]) first[m] = packet_log[m].size();
+    for (int n = 0; n < SLICES; n++) start_source(n, SOURCE_GENERATED, 24, n % PORTS, 100, 4);
+    for (int n = 0; n < SLICES; n++) wait_until_backlogged(n, 400);
+    for (int m = 0; m < PORTS; m++) net_hold[m] = 1'b0;
+    wait_sources_done(2000);
+    drain();
+    check_packet_shapes(first, 15, 12, "MAX_FLITS 15, raw sectors");
+
+    // a delta16 sector and twelve raw ones, the last starting in flit 15 and ending in flit 16
+    restart_starved(15);
+    foreach (first[m]) first[m] = packet_log[m].size();
+    for (int n = 0; n < SLICES; n++) begin
+      class_script[n].delete();
+      for (int k = 0; k < 26; k++) class_script[n].push_back(k % 13 == 0 ? 3 : 4);
+      start_source(n, SOURCE_GENERATED, 26, n % PORTS, 100, 4);
+    end
+    for (int n = 0; n < SLICES; n++) wait_until_backlogged(n, 400);
+    for (int m = 0; m < PORTS; m++) net_hold[m] = 1'b0;
+    wait_sources_done(2000);
+    drain();
+    check_packet_shapes(first, 16, 13, "MAX_FLITS 15, a delta16 and twelve raw sectors");
+
+    // MAX_FLITS 10, two slices contend for each port and hand over at packet ends
+    write_max_flits(10);
+    foreach (first[m]) first[m] = packet_log[m].size();
+    for (int n = 0; n < SLICES; n++) start_source(n, SOURCE_GENERATED, 40, n % PORTS, 100, 4);
+    wait_sources_done(2000);
+    drain();
+    for (int m = 0; m < PORTS; m++) check_alternation(m, first[m], m, m + 4, 40, 10, 8, "contended raw streams, MAX_FLITS 10");
+
+    // MAX_FLITS changed in traffic
+    for (int n = 0; n < SLICES; n++) start_source(n, SOURCE_RANDOM_FILE, -1, 0, 90, GENERATED_MIXED, PORT_RANDOM_RUNS);
+    cycles(150);
+    write_max_flits(4);
+    cycles(150);
+    write_max_flits(0);
+    cycles(150);
+    write_max_flits(32'h1F);
+    cycles(150);
+    write_max_flits(2);
+    cycles(150);
+    drain();
+    write_max_flits(10);
+    check_counters("after the MAX_FLITS runs");
+  endtask
+
+  // While every slice still has sectors for the port, any eight consecutive
+  // packets come from eight different slices.
+  task automatic check_round_robin(int m, int first);
+    int last_packet [SLICES];
+    int end_index;
+    for (int n = 0; n < SLICES; n++) last_packet[n] = -1;
+    for (int k = first; k < packet_log[m].size(); k++) last_packet[packet_log[m][k].src] = k;
+    end_index = packet_log[m].size();
+    for (int n = 0; n < SLICES; n++) begin
+      if (last_packet[n] < 0) fail($sformatf("no packet from slice %0d on port %0d", n, m));
+      else if (last_packet[n] < end_index) end_index = last_packet[n];
+    end
+    for (int k = first + SLICES; k <= end_index; k++) begin
+      for (int j = k - SLICES + 1; j < k; j++) begin
+        if (packet_log[m][j].src == packet_log[m][k].src) begin
+          fail($sformatf("port %0d packet %0d from slice %0d again within eight packets while every slice waits",
+                         m, k - first, packet_log[m][k].src));
+        end
+      end
+    end
+    $display("round robin on port %0d checked over packets %0d to %0d", m, SLICES, end_index - first);
+  endtask
+
+  task automatic run_contention();
+    int first;
+    for (int m = 0; m < PORTS; m++) begin
+      net_depth[m] = 16;
+      net_turnaround[m] = 1;
+      net_drain_pct[m] = 100;
+    end
+    power_up();
+
+    // eight slices on one port share it in round-robin order
+    first = packet_log[0].size();
+    for (int n = 0; n < SLICES; n++) start_source(n, SOURCE_GENERATED, 96, 0, 100, GENERATED_MIXED);
+    wait_sources_done(4000);
+    drain();
+    check_round_robin(0, first);
+
+    // crossing port sequences, twelve sectors for one port and then one for the other
+    for (int round = 0; round < 3; round++) begin
+      port_script[2].delete();
+      port_script[5].delete();
+      for (int k = 0; k < 12; k++) begin
+        port_script[2].push_back(0);
+        port_script[5].push_back(1);
+      end
+      port_script[2].push_back(1);
+      port_script[5].push_back(0);
+      start_source(2, SOURCE_GENERATED, 13, 0, 100, 3, PORT_SCRIPT);
+      cycles(round);
+      start_source(5, SOURCE_GENERATED, 13, 1, 100, 3, PORT_SCRIPT);
+      wait_sources_done(500);
+      drain(500);
+    end
+
+    // one slice cycles through the ports with every sector, another in reverse
+    start_source(6, SOURCE_GENERATED, 64, 0, 100, 3, PORT_CYCLE);
+    start_source(7, SOURCE_GENERATED, 64, 0, 100, GENERATED_MIXED, PORT_CYCLE);
+    port_current[7] = 2;
+    start_source(1, SOURCE_GENERATED, 64, 0, 100, GENERATED_MIXED, PORT_RANDOM_RUNS);
+    wait_sources_done(2000);
+    drain();
+    check_counters("after the contention runs");
+  endtask
+
+  task automatic run_credits();
+    logic [31:0] rdata;
+    int count_before;
+    int credits_before;
+    net_depth[0] = 5;
+    net_depth[1] = 9;
+    net_depth[2] = 13;
+    net_depth[3] = 7;
+    for (int m = 0; m < PORTS; m++) begin
+      net_turnaround[m] = 2;
+      net_drain_pct[m] = 100;
+    end
+
+    // credits offered from the first cycle after power-up are ignored, except
+    // that a pulse sampled at the edge where ret_link_up rises may count
+    net_early = 1'b1;
+    power_up();
+    net_early = 1'b0;
+    cycles(30);
+    for (int m = 0; m < PORTS; m++) begin
+      register_read(ADDR_CREDIT_COUNT + 8'(m), rdata);
+      if (rdata == net_depth[m] + 1) begin
+        $display("port %0d counted the pulse sampled at the edge where ret_link_up rose", m);
+        net_held[m]++;
+      end
+    end
+    check_counters("credits offered from power-up");
+
+    // port 1 starved of returned credits
+    net_hold[1] = 1'b1;
+    count_before = flit_total[1];
+    credits_before = net_held[1];
+    start_source(1, SOURCE_GENERATED, 30, 1, 100, 3);
+    cycles(150);
+    if (flit_total[1] - count_before != credits_before) begin
+      fail($sformatf("port 1 sent %0d flits on %0d credits", flit_total[1] - count_before, credits_before));
+    end
+    register_read(ADDR_STATUS, rdata);
+    if (rdata[1] !== 1'b0 || rdata[9] !== 1'b1) fail($sformatf("STATUS %h while partition 1 waits for credits on port 1", rdata));
+    net_hold[1] = 1'b0;
+    wait_sources_done(500);
+    drain();
+
+    // saturation at 63 and the overflow flags
+    for (int m = 0; m < PORTS; m++) net_to_send[m] += 80;
+    cycles(100);
+    for (int m = 0; m < PORTS; m++) begin
+      expect_register(ADDR_CREDIT_COUNT + 8'(m), COUNTER_MAX, $sformatf("saturated credit counter of port %0d", m));
+    end
+    expect_register(ADDR_CREDIT_OVERFLOW, 32'hF, "overflow flags");
+    register_write(ADDR_CREDIT_OVERFLOW, 32'h0);
+    expect_register(ADDR_CREDIT_OVERFLOW, 32'hF, "overflow flags after writing zero");
+    register_write(ADDR_CREDIT_OVERFLOW, 32'h5);
+    expect_register(ADDR_CREDIT_OVERFLOW, 32'hA, "overflow flags after clearing ports 0 and 2");
+    register_write(ADDR_CREDIT_OVERFLOW, 32'h2);
+    expect_register(ADDR_CREDIT_OVERFLOW, 32'h8, "overflow flags after clearing port 1");
+    register_write(ADDR_CREDIT_OVERFLOW, 32'h8);
+    expect_register(ADDR_CREDIT_OVERFLOW, 32'h0, "overflow flags after clearing port 3");
+    net_to_send[3] += 60;
+    cycles(4);
+    register_write(ADDR_CREDIT_OVERFLOW, 32'hF);
+    cycles(60);
+    expect_register(ADDR_CREDIT_OVERFLOW, 32'h8, "overflow flag cleared while credits keep arriving");
+    register_write(ADDR_CREDIT_OVERFLOW, 32'h8);
+    expect_register(ADDR_CREDIT_OVERFLOW, 32'h0, "overflow flag after the credits stop");
+    for (int m = 0; m < PORTS; m++) net_held[m] = owned_ports[m] ? COUNTER_MAX + CREDIT_WINDOW : COUNTER_MAX;
+
+    // the saturated port carries traffic with its 63 credits
+    start_source(3, SOURCE_GENERATED, 100, 3, 100, GENERATED_MIXED);
+    start_source(0, SOURCE_GENERATED, 100, 0, 100, 3);
+    wait_sources_done(1000);
+    drain();
+    check_counters("after the credit runs");
+  endtask
+
+  task automatic run_reset_core();
+    logic [31:0] rdata;
+    int offsets [6] = '{0, 1, 3, 6, 10, 16};
+    int count_before;
+    for (int m = 0; m < PORTS; m++) begin
+      net_depth[m] = 10;
+      net_turnaround[m] = 1 + m % 2;
+      net_drain_pct[m] = 90;
+    end
+    power_up();
+    header_junk = 1'b1;
+    for (int n = 0; n < SLICES; n++) start_source(n, SOURCE_RANDOM_FILE, -1, 0, 100, GENERATED_MIXED, PORT_RANDOM_RUNS);
+
+    // long core reset in traffic, configuration back to reset values
+    write_max_flits(7);
+    write_class_enable(4'hE);
+    register_write(ADDR_SECTOR_COUNT + 8'd5, 32'd1000);
+    cycles(200);
+    core_reset(50, 5);
+    count_before = sector_total[0];
+    cycles(10);
+    if (sector_total[0] == count_before) fail("slice 0 takes no sector after the core reset");
+    expect_register(ADDR_MAX_FLITS, 32'd10, "MAX_FLITS after a core reset");
+    expect_register(ADDR_CLASS_ENABLE, 32'hF, "CLASS_ENABLE after a core reset");
+    cycles(200);
+
+    // a two-cycle rst_n pulse in traffic
+    core_reset(2, 0);
+    cycles(200);
+
+    // register read in flight across a core reset
+    for (int k = 0; k < 6; k++) begin
+      write_max_flits(7);
+      fork
+        register_read(ADDR_MAX_FLITS, rdata);
+        begin
+          @(posedge reg_req);
+          cycles(offsets[k]);
+          core_reset(30, 3);
+        end
+      join
+      $display("read of MAX_FLITS with a core reset %0d cycles after the request: %0d", offsets[k], rdata);
+      if (rdata != 32'd7 && rdata != 32'd10) fail($sformatf("read in flight across a core reset returns %h", rdata));
+      cycles(40);
+    end
+
+    // a write made during a core reset is taken after it
+    fork
+      core_reset(120, 15);
+      begin
+        cycles(20);
+        write_class_enable(4'h7);
+      end
+    join
+    expect_register(ADDR_CLASS_ENABLE, 32'h7, "CLASS_ENABLE written during a core reset");
+    write_class_enable(4'hF);
+
+    // access in the first cycle after a reset, credits granted anew
+    for (int n = 0; n < SLICES; n++) stop_source(n);
+    drain();
+    fork
+      core_reset(40, 15);
+      begin
+        wait (rst_n == 1'b0);
+        wait (link_now == 1'b0);
+        wait (link_now == 1'b1);
+        register_read(ADDR_ID, rdata);
+        if (rdata != ID_VALUE) fail($sformatf("ID read in the first cycle after a core reset returns %h", rdata));
+      end
+    join
+    cycles(30);
+    check_counters("credits returned after a core reset");
+
+    // both resets with scan_mode high, which bypasses the reset synchronizers
+    scan_mode = 1'b1;
+    write_max_flits(5);
+    core_reset(20);
+    @(negedge reg_clk);
+    reg_rst_n = 1'b0;
+    repeat (6) @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    scan_mode = 1'b0;
+    cycles(10);
+    expect_register(ADDR_MAX_FLITS, 32'd10, "MAX_FLITS after a core reset in scan mode");
+    for (int n = 0; n < SLICES; n++) start_source(n, SOURCE_GENERATED, 40, n % PORTS, 100, GENERATED_MIXED, PORT_RANDOM_RUNS);
+    wait_sources_done(2000);
+    drain();
+    check_counters("after the core resets");
+  endtask
+
+  task automatic run_reset_reg();
+    logic [31:0] rdata;
+    int waited;
+    for (int m = 0; m < PORTS; m++) begin
+      net_depth[m] = 12;
+      net_turnaround[m] = 1;
+      net_drain_pct[m] = 95;
+    end
+    power_up();
+    for (int n = 0; n < 6; n++) start_source(n, SOURCE_RANDOM_FILE, -1, 0, 90, GENERATED_MIXED, PORT_RANDOM_RUNS);
+    cycles(100);
+
+    // reset just after a write request
+    @(negedge reg_clk);
+    reg_write = 1'b1;
+    reg_addr = ADDR_SECTOR_COUNT + 8'd7;
+    reg_wdata = 32'h1111;
+    reg_current_write = 1'b1;
+    reg_req = 1'b1;
+    @(negedge reg_clk);
+    #1.1;
+    reg_rst_n = 1'b0;
+    @(negedge reg_clk);
+    reg_req = 1'b0;
+    repeat (6) @(negedge reg_clk);
+    #0.4;
+    reg_rst_n = 1'b1;
+    register_read(ADDR_ID, rdata);
+    if (rdata != ID_VALUE) fail($sformatf("first read after reg_rst_n returns %h", rdata));
+    register_read(ADDR_SECTOR_COUNT + 8'd7, rdata);
+    $display("write cut by reg_rst_n one cycle after its request: %s", rdata == 32'h1111 ? "done" : "not done");
+    if (rdata != 32'h1111 && rdata != 32'd0) fail($sformatf("SECTOR_COUNT slice 7 reads %h after a cut write", rdata));
+    sector_count[7] = rdata;
+
+    // reset after a write is acknowledged
+    @(negedge reg_clk);
+    reg_write = 1'b1;
+    reg_addr = ADDR_SECTOR_COUNT + 8'd6;
+    reg_wdata = 32'h2222;
+    reg_current_write = 1'b1;
+    reg_req = 1'b1;
+    waited = 0;
+    while (!reg_ack && waited < 400) begin
+      @(negedge reg_clk);
+      waited++;
+    end
+    #0.9;
+    reg_rst_n = 1'b0;
+    @(negedge reg_clk);
+    reg_req = 1'b0;
+
+    // no request is taken while reg_rst_n is low
+    repeat (4) @(negedge reg_clk);
+    reg_write = 1'b0;
+    reg_addr = ADDR_ID;
+    reg_current_write = 1'b0;
+    reg_req = 1'b1;
+    repeat (12) @(negedge reg_clk);
+    reg_req = 1'b0;
+    repeat (2) @(negedge reg_clk);
+    #2.1;
+    reg_rst_n = 1'b1;
+    expect_register(ADDR_SECTOR_COUNT + 8'd6, 32'h2222, "write acknowledged before reg_rst_n");
+    sector_count[6] = 32'h2222;
+
+    // a read whose acknowledge is cut, then the first request after the reset
+    @(negedge reg_clk);
+    reg_write = 1'b0;
+    reg_addr = ADDR_CONTROL;
+    reg_current_write = 1'b0;
+    reg_req = 1'b1;
+    repeat (3) @(negedge reg_clk);
+    #0.3;
+    reg_rst_n = 1'b0;
+    @(negedge reg_clk);
+    reg_req = 1'b0;
+    repeat (5) @(negedge reg_clk);
+    #1.7;
+    reg_rst_n = 1'b1;
+    @(posedge reg_clk);
+    register_read(ADDR_MAX_FLITS, rdata);
+    if (rdata != 32'd10) fail($sformatf("first read after reg_rst_n returns MAX_FLITS %h", rdata));
+
+    // the register port works on and traffic was never disturbed
+    write_class_enable(4'hD);
+    cycles(100);
+    write_class_enable(4'hF);
+    drain();
+    check_counters("after the register-port resets");
+  endtask
+
+  task automatic run_disable();
+    logic [31:0] rdata;
+    int count_before;
+    for (int m = 0; m < PORTS; m++) begin
+      net_depth[m] = 12;
+      net_turnaround[m] = 1;
+      net_drain_pct[m] = 90;
+    end
+    power_up();
+    for (int n = 0; n < SLICES; n++) start_source(n, SOURCE_RANDOM_FILE, -1, 0, 95, GENERATED_MIXED, PORT_RANDOM_RUNS);
+    cycles(200);
+
+    // one partition disabled in traffic drains and goes idle
+    write_control(8'hF7);
+    cycles(200);
+    register_read(ADDR_STATUS, rdata);
+    if (rdata[3] !== 1'b1) fail($sformatf("STATUS %h: disabled partition 3 is not idle", rdata));
+    count_before = sector_total[3];
+    write_control(8'hFF);
+    cycles(100);
+    if (sector_total[3] == count_before) fail("partition 3 takes no sector after it is enabled again");
+
+    // two partitions disabled together
+    write_control(8'h5A);
+    cycles(150);
+    register_read(ADDR_STATUS, rdata);
+    if ((rdata[7:0] & 8'hA5) !== 8'hA5) fail($sformatf("STATUS %h: disabled partitions are not idle", rdata));
+    write_control(8'hFF);
+    cycles(100);
+
+    // a class disabled in traffic
+    write_class_enable(4'hB);
+    cycles(150);
+    write_class_enable(4'h6);
+    cycles(150);
+    write_class_enable(4'hF);
+    cycles(100);
+    drain();
+    check_counters("after the disable runs");
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] rdata;
+    logic [7:0] unmapped [16] = '{8'h06, 8'h07, 8'h0C, 8'h0F, 8'h20, 8'h21, 8'h22, 8'h23, 8'h25, 8'h28, 8'h30, 8'h38,
+                                 8'h41, 8'h81, 8'h83, 8'hFF};
+    int start_count;
+    int after_count;
+    for (int m = 0; m < PORTS; m++) begin
+      net_depth[m] = m == 3 ? 0 : 6;
+      net_turnaround[m] = 1;
+      net_drain_pct[m] = 100;
+    end
+    power_up();
+    cycles(20);
+
+    // reset values
+    expect_register(ADDR_ID, ID_VALUE, "ID");
+    expect_register(ADDR_CONTROL, 32'hFF, "CONTROL reset value");
+    expect_register(ADDR_CLASS_ENABLE, 32'hF, "CLASS_ENABLE reset value");
+    expect_register(ADDR_MAX_FLITS, 32'd10, "MAX_FLITS reset value");
+    check_counters("reset values");
+
+    // unmapped addresses one bit away from mapped ones
+    foreach (unmapped[k]) register_write(unmapped[k], 32'd0);
+    expect_register(ADDR_CONTROL, 32'hFF, "CONTROL after writes to unmapped addresses");
+    expect_register(ADDR_CLASS_ENABLE, 32'hF, "CLASS_ENABLE after writes to unmapped addresses");
+    expect_register(ADDR_MAX_FLITS, 32'd10, "MAX_FLITS after writes to unmapped addresses");
+    foreach (unmapped[k]) register_write(unmapped[k], 32'h5A5A_5A5A);
+    foreach (unmapped[k]) expect_register(unmapped[k], 32'd0, "unmapped address");
+    check_counters("after writes to unmapped addresses");
+
+    // read-write fields
+    write_control(8'h00);
+    register_write(ADDR_CONTROL, 32'hFFFF_FF00);
+    expect_register(ADDR_CONTROL, 32'h00, "CONTROL bits above 7");
+    write_control(8'hA5);
+    expect_register(ADDR_CONTROL, 32'hA5, "CONTROL");
+    write_control(8'hFF);
+    register_write(ADDR_CLASS_ENABLE, 32'hFFFF_FFF5);
+    expect_register(ADDR_CLASS_ENABLE, 32'h5, "CLASS_ENABLE bits above 3");
+    write_class_enable(4'hA);
+    expect_register(ADDR_CLASS_ENABLE, 32'hA, "CLASS_ENABLE");
+    write_class_enable(4'hF);
+    write_max_flits(0);
+    expect_register(ADDR_MAX_FLITS, 32'd1, "MAX_FLITS after a write of zero");
+    write_max_flits(32'hFFFF_FFF7);
+    expect_register(ADDR_MAX_FLITS, 32'd7, "MAX_FLITS bits above 3");
+    write_max_flits(15);
+    expect_register(ADDR_MAX_FLITS, 32'd15, "MAX_FLITS");
+    write_max_flits(10);
+
+    // read-only registers ignore writes
+    register_write(ADDR_ID, 32'd0);
+    register_write(ADDR_STATUS, 32'd0);
+    register_write(ADDR_CREDIT_COUNT, 32'h3F);
+    register_write(ADDR_CREDIT_COUNT + 8'd3, 32'h3F);
+    register_write(ADDR_CREDIT_OVERFLOW, 32'hF);
+    expect_register(ADDR_ID, ID_VALUE, "ID after a write");
+    check_counters("read-only registers after writes");
+
+    // counters are written and wrap
+    register_write(ADDR_SECTOR_COUNT, 32'hFFFF_FFFE);
+    sector_count[0] = 32'hFFFF_FFFE;
+    register_write(ADDR_FLIT_COUNT + 8'd2, 32'h1234_5678);
+    flit_count[2] = 32'h1234_5678;
+    start_source(0, SOURCE_GENERATED, 5, 2, 100, 4);
+    wait_sources_done(200);
+    drain();
+    expect_register(ADDR_SECTOR_COUNT, 32'd3, "SECTOR_COUNT after wrapping");
+    for (int n = 1; n < SLICES; n++) begin
+      register_write(ADDR_SECTOR_COUNT + 8'(n), 32'h100 * n);
+      sector_count[n] = 32'h100 * n;
+    end
+    for (int m = 0; m < PORTS; m++) begin
+      if (m != 2) begin
+        register_write(ADDR_FLIT_COUNT + 8'(m), 32'h1000 * m + 1);
+        flit_count[m] = 32'h1000 * m + 1;
+      end
+    end
+    for (int n = 0; n < 6; n++) start_source(n, SOURCE_GENERATED, 30, n % 3, 100, GENERATED_MIXED);
+    wait_sources_done(1000);
+    drain();
+    check_counters("counters after traffic");
+
+    // counters written in traffic
+    start_source(1, SOURCE_GENERATED, -1, 1, 100, 3);
+    cycles(50);
+    start_count = sector_total[1];
+    register_write(ADDR_SECTOR_COUNT + 8'd1, 32'h8000_0000);
+    after_count = sector_total[1];
+    drain();
+    register_read(ADDR_SECTOR_COUNT + 8'd1, rdata);
+    if (rdata < 32'h8000_0000 + sector_total[1] - after_count || rdata > 32'h8000_0000 + sector_total[1] - start_count) begin
+      fail($sformatf("SECTOR_COUNT written in traffic reads %h, expected %h to %h", rdata,
+                     32'h8000_0000 + sector_total[1] - after_count, 32'h8000_0000 + sector_total[1] - start_count));
+    end
+    sector_count[1] = rdata;
+    start_source(1, SOURCE_GENERATED, -1, 1, 100, 3);
+    cycles(50);
+    start_count = flit_total[1];
+    register_write(ADDR_FLIT_COUNT + 8'd1, 32'h4000_0000);
+    after_count = flit_total[1];
+    drain();
+    register_read(ADDR_FLIT_COUNT + 8'd1, rdata);
+    if (rdata < 32'h4000_0000 + flit_total[1] - after_count || rdata > 32'h4000_0000 + flit_total[1] - start_count) begin
+      fail($sformatf("FLIT_COUNT written in traffic reads %h, expected %h to %h", rdata,
+                     32'h4000_0000 + flit_total[1] - after_count, 32'h4000_0000 + flit_total[1] - start_count));
+    end
+    flit_count[1] = rdata;
+
+    // STATUS while a partition waits on the port without credits
+    start_source(5, SOURCE_GENERATED, 4, 3, 100, 3);
+    cycles(60);
+    expect_register(ADDR_STATUS, {20'd0, owned_ports | 4'b1000, 8'hDF}, "STATUS with partition 5 waiting on port 3");
+    net_to_send[3] += 6;
+    drain();
+    check_counters("registers at the end");
+  endtask
+
+  // watchdog
+
+  initial begin
+    int limit_us;
+    if (!$value$plusargs("watchdog_us=%d", limit_us)) limit_us = 60;
+    #(limit_us * 1000.0);
+    $display("BENCH FAIL run %s: watchdog after %0d us", test_name, limit_us);
+    $fatal(1, "watchdog");
+  end
+
+  // run selection
+
+  initial begin
+    int seed;
+    errors = 0;
+    bench_ready = 1'b0;
+    checks_on = 1'b0;
+    reg_checks_on = 1'b0;
+    if (!$value$plusargs("max_errors=%d", max_errors)) max_errors = 1;
+    trace = $test$plusargs("trace");
+    ready_traced = 8'd0;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($urandom(seed));
+
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    slice_valid = 8'd0;
+    for (int n = 0; n < SLICES; n++) begin
+      exact_on[n] = 1'b0;
+      exact_file[n] = RAW_MF10;
+      exact_index[n] = 0;
+      slice_header[n] = 64'd0;
+      slice_data[n] = 256'd0;
+      source_mode[n] = SOURCE_IDLE;
+      source_class[n] = GENERATED_MIXED;
+      source_remaining[n] = 0;
+      source_valid_pct[n] = 100;
+      port_mode[n] = PORT_FIXED;
+      port_fixed[n] = 0;
+      port_run_left[n] = 0;
+      port_current[n] = 0;
+      source_index[n] = 0;
+      source_stride[n] = 1;
+      sequence_number[n] = 0;
+      have_offer[n] = 1'b0;
+      offer_header[n] = 64'd0;
+      offer_data[n] = 256'd0;
+      offer_measure[n] = 1'b0;
+      measure_request[n] = 1'b0;
+      measure_all[n] = 1'b0;
+      pin_measure[n] = 1'b0;
+      transfer_pending[n] = 1'b0;
+      transfer_link[n] = 1'b0;
+      sector_total[n] = 0;
+      sector_count[n] = 32'd0;
+      rate_window_sectors[n] = 0;
+      sector_latency[n] = -1;
+    end
+    ret_credit = 4'd0;
+    reg_req = 1'b0;
+    reg_write = 1'b0;
+    reg_addr = 8'd0;
+    reg_wdata = 32'd0;
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = 9'd0;
+    header_junk = 1'b0;
+    lost_sectors = 0;
+    rate_window = 1'b0;
+    rate_window_cycles = 0;
+    control_now = 8'hFF;
+    control_allow = 8'hFF;
+    class_now = 4'hF;
+    class_pending = 4'hF;
+    class_window = 1'b0;
+    max_flits_now = 10;
+    max_flits_old = 10;
+    max_flits_busy = 1'b0;
+    max_flits_change_cycle = 0;
+    overflow_expect = 4'd0;
+    owned_ports = 4'd0;
+    link_now = 1'b0;
+    link_previous = 1'b0;
+    link_low_cycles = 0;
+    link_down_cycle = 0;
+    link_down_expected = 1'b1;
+    reset_check_pending = 1'b0;
+    reset_fall_cycle = 0;
+    ready_watch = 0;
+    ready_seen = 8'd0;
+    net_stray_cycles = 0;
+    net_early = 1'b0;
+    net_up = 1'b0;
+    credit_latency_max = 0;
+    credit_latency_samples = 0;
+    measured_worst = 0;
+    for (int m = 0; m < PORTS; m++) begin
+      packet_open[m] = 1'b0;
+      packet_src[m] = 0;
+      packet_flits[m] = 0;
+      packet_sectors[m] = 0;
+      packet_first_cycle[m] = 0;
+      packet_limit[m] = 10;
+      packet_limit_low[m] = 10;
+      packet_last_order[m] = -1;
+      sector_open[m] = 1'b0;
+      sector_header[m] = 64'd0;
+      sector_units_left[m] = 0;
+      sector_unit_index[m] = 0;
+      sector_units[m] = 256'd0;
+      sector_first_cycle[m] = 0;
+      flit_total[m] = 0;
+      flit_count[m] = 32'd0;
+      net_depth[m] = 16;
+      net_turnaround[m] = 0;
+      net_drain_pct[m] = 100;
+      net_pace[m] = 0;
+      net_last_pulse[m] = 0;
+      net_hold[m] = 1'b0;
+      net_held[m] = 0;
+      net_to_send[m] = 0;
+      net_stray_left[m] = 0;
+      net_force[m] = 1'b0;
+      credit_probe[m] = 1'b0;
+      credit_probe_cycle[m] = 0;
+    end
+    reg_req_at_edge = 1'b0;
+    reg_rst_at_edge = 1'b0;
+    reg_ack_previous = 1'b0;
+    reg_rdata_previous = 32'd0;
+    reg_reset_cycles = 0;
+    reg_since_reset = 0;
+    reg_current_write = 1'b0;
+
+    load_cases();
+    bench_ready = 1'b1;
+    $display("run %s, clk period %0.3f ns", test_name, period_ns);
+    case (test_name)
+      "workload": run_workload();
+      "classes": run_classes();
+      "rate": run_rate();
+      "latency": run_latency();
+      "raw": run_raw();
+      "maxflits": run_maxflits();
+      "contention": run_contention();
+      "credits": run_credits();
+      "reset_core": run_reset_core();
+      "reset_reg": run_reset_reg();
+      "disable": run_disable();
+      "registers": run_registers();
+      default: fail($sformatf("unknown run %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
