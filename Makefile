@@ -30,9 +30,10 @@ all: place-crp_partition views-crp_partition place-crp_top
 test:
 	python3 -m unittest discover -s model -p 'test_*.py'
 	$(MAKE) reset-x
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants --out build/test/$$level -j $(THREADS) || exit 1; \
-	done
+	failed=0; for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants --out build/test/$$level -j $(THREADS) \
+	    || failed=1; \
+	done; test $$failed -eq 0
 
 # flow through placement of the partition, with the early constraint checks
 ci-flow: kit cell-list-selftest place-crp_partition check-floorplan-crp_partition build/crp_top/synth.v

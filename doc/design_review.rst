@@ -76,9 +76,10 @@ part in it and were given only the requirements and the plan.
        dropped.
      - medium
      - ``slice_ready`` takes its reset one stage earlier than the datapath.
-     - ``reset_core`` checks ``slice_ready`` as the reset ends. The edge at
-       which the reset starts is not yet covered, because the bench counts a
-       transfer in the first cycles after ``ret_link_up`` falls as lost.
+     - A monitor in every run fails on a transfer at an edge with the
+       partition in reset, and ``reset_core`` holds ``slice<N>_valid`` high
+       through a long reset and a two-cycle pulse. A transfer in the first
+       cycles after ``ret_link_up`` falls is counted as lost, not checked.
    * - R9
      - A read acknowledged by the core at 2.7 ns meets a core reset at 5.5 ns
        that clears the acknowledge and the held data, so the ``reg_clk`` side
@@ -96,7 +97,8 @@ part in it and were given only the requirements and the plan.
      - medium
      - Physical-only cells (taps, fillers, decaps) stay on the approved list.
      - Cell-list check on the filled partition and top databases and DRC at
-       sign-off, not yet covered
+       sign-off. Not yet covered, since no level has been filled and signed
+       off.
    * - S1
      - After a packet ends on ``MAX_FLITS``, the old owner still sees its grant
        for two cycles while the top already selects the next owner, so the old
@@ -123,8 +125,9 @@ part in it and were given only the requirements and the plan.
      - medium
      - Locks and credits are kept between packets on up to all four ports
        while no other partition wants them.
-     - ``contention`` runs a slice cycling through the ports. Its throughput
-       is not yet covered.
+     - ``rate`` measures a lone slice cycling through the four ports at 100
+       sectors per 100 cycles, and ``contention`` runs it beside other
+       slices.
    * - S4
      - After a two-cycle core reset, credit pulses launched before the reset
        are counted again and overrun the return buffers.

@@ -138,7 +138,10 @@ previous sector. Because ``xb_last`` is decided when a flit is built, the
 packer holds a flit for at most two cycles while the next sector of the same
 port is one or two stages short of the header queue. A stream offered every
 cycle therefore packs as if the whole stream were queued, and sparse traffic
-can wait up to two cycles longer. A sector that
+can wait up to two cycles longer. A sector transferred at edge ``t`` can
+join every flit launched at ``t + 7`` or later, so a packet never ends
+while the next sector of its port has been in the partition for seven
+cycles. A sector that
 has started always completes in its packet, so a packet can exceed
 ``MAX_FLITS`` flits only by the flits that finish its last sector. Four raw
 sectors fill exactly five flits, and the default ``MAX_FLITS`` of 10 holds
@@ -162,8 +165,8 @@ at which the output that it causes is launched.
 =========================================================== ====== ============
 Path                                                        Target Design
 =========================================================== ====== ============
-sector transfer to its first flit at ``ret<M>_valid``,      14     8, and 10 from a port whose lock is not held
-port free, credits available
+sector transfer to its first flit at ``ret<M>_valid``,      14     8 with the lock held, 10 from a free port, 14 from a port
+port free, credits available                                       whose lock another idle partition holds
 credit pulse at ``ret<M>_credit`` to the flit that uses it, 5      4
 partition starved of credits
 =========================================================== ====== ============
@@ -264,7 +267,8 @@ cycle. While it is low the return
 network must send no credit pulse, must discard any partial packet from
 this block and takes back every credit that it had granted. It must stop
 every credit pulse that it launched before ``ret_link_up`` fell within 16
-cycles. Credit pulses seen while ``ret_link_up`` is low are ignored.
+cycles. Credit pulses seen while ``ret_link_up`` is low are ignored, and so
+is a pulse sampled at the edge at which it rises.
 
 ``slice<N>_ready`` falls at the first edge that samples the partition's
 reset and is low while the partition is in reset and in the first cycle

@@ -1,0 +1,86 @@
+Runs
+====
+
+Each row is one run that decided something. Setup and hold slack are at the
+SS and FF corners with 30 ps and 8 ps of uncertainty and 5% derates. Slack
+before clock tree synthesis uses ideal clocks and estimated wires. Every
+figure that rests on the register file's typical-only model is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - ``p01``
+     - crp_partition
+     - synthesis, depth 24
+     - -3.4
+     - -4.6
+     - -14.5
+     - 
+     - 
+     - 3,645 (16,321 cells)
+   * - ``p02``
+     - crp_partition
+     - synthesis, depth 28, retimed queue
+     - +208.0 (depth 24)
+     - 0
+     - 
+     - 
+     - 
+     - 3,742 (16,699 cells)
+   * - ``p03``
+     - crp_partition
+     - placement
+     - +60.0
+     - 0
+     - 
+     - 
+     - 
+     - 4,198, die 63.18 x 127.98
+   * - ``p04``
+     - crp_partition
+     - detailed route, depth 24
+     - +30.4 (global route)
+     - 0
+     - +10.0 at FF
+     - 0
+     - 0
+     - 4,488, 60% of the core
+   * - ``t01``
+     - crp_top
+     - placement
+     - +5.8
+     - 0
+     - 
+     - 
+     - 
+     - 67,253 with partitions, die 579.85 x 190.35
+   * - ``b01``
+     - crp_top
+     - four-state reset simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``b02``
+     - both
+     - bench, coverage and mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+
+The records are in this folder, one file a run, with the placement pictures
+``crp_partition_place.png`` and ``crp_top_place.png`` of ``p03`` and ``t01``.
