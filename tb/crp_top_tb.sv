@@ -42,6 +42,7 @@ module crp_top_tb;
   localparam int PORT_SCRIPT = 3;
 
   localparam int GENERATED_MIXED = 5;
+  localparam int GENERATED_SMALL = 6;
 
   localparam int RAW_MF10 = 4;
   localparam int RAW_MF1 = 5;
@@ -386,6 +387,9 @@ module crp_top_tb;
     if (chosen == GENERATED_MIXED) begin
       chosen = $urandom_range(99);
       chosen = chosen < 8 ? 0 : chosen < 18 ? 1 : chosen < 45 ? 2 : chosen < 75 ? 3 : 4;
+    end else if (chosen == GENERATED_SMALL) begin
+      chosen = $urandom_range(99);
+      chosen = chosen < 40 ? 0 : chosen < 65 ? 1 : chosen < 80 ? 2 : chosen < 90 ? 3 : 4;
     end
     first = $urandom;
     data = '0;
@@ -1738,7 +1742,49 @@ module crp_top_tb;
     start_source(1, SOURCE_GENERATED, 64, 0, 100, GENERATED_MIXED, PORT_RANDOM_RUNS);
     wait_sources_done(2000);
     drain();
+
+    small_sector_backlogs();
     check_counters("after the contention runs");
+  endtask
+
+  // Blocks of small sectors, each on another port than the block before, make
+  // flits take zero to four headers at every lane alignment of a deep header
+  // queue. Runs of up to nine zero sectors give flits of four headers.
+  task automatic script_small_blocks(int n, int sectors);
+    int port;
+    int size;
+    bit zeros;
+    port_script[n].delete();
+    class_script[n].delete();
+    port = $urandom_range(PORTS - 1);
+    while (class_script[n].size() < sectors) begin
+      port = (port + $urandom_range(PORTS - 1, 1)) % PORTS;
+      zeros = $urandom_range(99) < 40;
+      size = zeros ? $urandom_range(9, 1) : $urandom_range(4, 1);
+      repeat (size) begin
+        port_script[n].push_back(port);
+        class_script[n].push_back(zeros ? 0 : GENERATED_SMALL);
+      end
+    end
+  endtask
+
+  // paced credits keep the queues deep while they drain
+  task automatic small_sector_backlogs();
+    for (int round = 0; round < 4; round++) begin
+      for (int m = 0; m < PORTS; m++) begin
+        net_hold[m] = 1'b1;
+        net_pace[m] = round + 1;
+      end
+      for (int n = 0; n < SLICES; n++) begin
+        script_small_blocks(n, 100);
+        start_source(n, SOURCE_GENERATED, class_script[n].size(), 0, 100, GENERATED_SMALL, PORT_SCRIPT);
+      end
+      for (int n = 0; n < SLICES; n++) wait_until_backlogged(n, 400);
+      for (int m = 0; m < PORTS; m++) net_hold[m] = 1'b0;
+      wait_sources_done(4000);
+      drain();
+    end
+    for (int m = 0; m < PORTS; m++) net_pace[m] = 0;
   endtask
 
   task automatic run_credits();
