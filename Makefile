@@ -17,6 +17,7 @@ FORCE:
 
 include flow/synth.mk
 include flow/pnr.mk
+include flow/finish.mk
 include model/model.mk
 include tests/checks.mk
 
@@ -43,6 +44,17 @@ ci-flow: kit cell-list-selftest place-crp_partition check-floorplan-crp_partitio
 	signoff run signoff/crp_top.toml --early build/crp_top/synth.v --out build/early/crp_top -j $(THREADS)
 
 ci: test ci-flow
+
+# both levels to GDS, then sign-off and the project's own checks
+signoff:
+	$(MAKE) finish-crp_partition
+	failed=0; \
+	signoff run signoff/crp_partition.toml -j $(THREADS) || failed=1; \
+	$(MAKE) finish-crp_top PARTITION_VIEWS=final || failed=1; \
+	signoff run signoff/crp_top.toml -j $(THREADS) || failed=1; \
+	$(MAKE) check-cells check-floorplan-crp_partition check-floorplan-crp_top || failed=1; \
+	$(MAKE) reset-x RESET_X_VIEW=netlist scan-shift-crp_partition scan-shift-crp_top || failed=1; \
+	test $$failed -eq 0
 
 clean:
 	rm -rf build/*

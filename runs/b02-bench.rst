@@ -21,19 +21,31 @@ checked that a packet never ends while the next sector of its port was ready
 (a bound of seven cycles from the slice transfer, from the pipeline's
 stages).
 
-======================== ============= =============
-Figure                   first run     after
-======================== ============= =============
-mutants, all             76.7%         86.7% (26 of 30)
-mutants, control         75%           95% (19 of 20)
-lines                    100%          100% (652 of 652)
-branches                 99.2%         99.6% (258 of 259)
-======================== ============= =============
+A later run of the partition level caught only 25 of 30: four survivors sat
+in the header queue's head window, whose port, unit count and same-port bits
+are refilled from four lanes after a pop of one to four entries. No run had
+more than three zero sectors in a row on one port, so pops of four and the
+lane alignments after them never occurred. The ``contention`` run now ends
+with four rounds of backlogged small sectors on all eight slices (long zero
+runs and short same-port blocks), drained by paced credits.
 
-Survivors that remain: three in the packer's hold and join logic that leave
+======================== ============= ============= =============
+Figure                   top, first    top, last     partition, last
+======================== ============= ============= =============
+mutants, all             76.7%         90% (27/30)   96.7% (29/30)
+mutants, control         75%           95% (19/20)   90% (18/20)
+lines                    100%          100%          100%
+branches                 99.2%         99.6%         99.4%
+======================== ============= ============= =============
+
+Survivors that remain at the top: two in the packer's hold logic that leave
 port traces equal to the unmutated design in all runs (likely equivalent,
 not proved), the register-port reset synchronized into the core stuck high,
 and the write data capture held open, which no four-phase requester can see
-since the data is stable until the acknowledge. The uncovered branch is the
+since the data is stable until the acknowledge. At the partition: a swapped
+lane pointer that is used only where the two pointers are always equal, a
+unit-count bit read only when the third header already falls in the next
+flit, and the open-packet condition of the next-port request, which changes
+only which lock is requested early. None of these is proved equivalent. The uncovered branch is the
 saturation of the packet's flit number in ``crp_packer.sv`` (the longest
 legal packet is 16 flits).

@@ -54,6 +54,15 @@ figure that rests on the register file's typical-only model is an estimate.
      - 0
      - 0
      - 4,488, 60% of the core
+   * - ``p05``
+     - crp_partition
+     - final, sign-off layout and timing checks, depth 24
+     - +29.5
+     - 0
+     - +5.1
+     - 
+     - 9,396 router check markers
+     - 3,328 cells, 60.0% of the core
    * - ``t01``
      - crp_top
      - placement

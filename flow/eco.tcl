@@ -1,0 +1,95 @@
+source flow/finish.tcl
+open_stage $build/5_route.odb
+set ::clock_tree_built 1
+read_constraints
+set block [ord::get_db_block]
+
+# The parasitics come from the route's own session, since extraction here
+# would drop the router's patches from the database written below.
+read_parasitics $build/5_route.spef
+report_stage 5_eco_before
+
+# misses left by the route
+set setup [expr {[sta::worst_slack_scene $setup_corner max] * 1e12}]
+set hold [expr {min([sta::worst_slack_scene $hold_corner min], [sta::worst_slack_scene $setup_corner min]) * 1e12}]
+set design_rules [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts [format "eco: setup %.1f ps, hold %.1f ps, %d design rule misses" $setup $hold $design_rules]
+if {$setup >= $eco_setup_margin && $hold >= $eco_hold_margin && $design_rules == 0} {
+  puts "eco: nothing to repair"
+  file copy -force $build/5_route.odb $build/5_eco.odb
+  exit
+}
+
+# connections and places before the edits
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    set pins_before([$net getName]) [net_pins $net]
+  }
+}
+foreach inst [$block getInsts] {
+  set place_before([$inst getName]) [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# repair
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+
+# Cells that the repair left alone are locked, so that only new and resized
+# cells move in legalization.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists place_before($name)] && [$inst getPlacementStatus] eq "PLACED"
+      && [lindex $place_before($name) 2] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# The router keeps every wire it finds, so the wires of each net whose pins
+# changed or moved are removed and the net is routed again.
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists place_before($name)] || $place_before($name) ne [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
+    lappend moved $inst
+  }
+}
+set rerouted {}
+foreach inst $moved {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set rerouted [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [info exists pins_before([$net getName])] && $pins_before([$net getName]) ne [net_pins $net]} {
+    dict set rerouted [$net getName] $net
+  }
+}
+dict for {name net} $rerouted {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [llength $moved] cells placed or moved, [dict size $rerouted] nets routed again"
+global_route -end_incremental -congestion_report_file $build/reports/5_eco_congestion.rpt
+
+# detailed route of the changed nets
+set_thread_count $route_threads
+detailed_route -output_drc $build/reports/5_eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+check_antennas -report_file $build/reports/5_eco_antennas.rpt
+write_db $build/5_eco.odb

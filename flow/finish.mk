@@ -1,0 +1,82 @@
+KLAYOUT ?= klayout
+# The top places the partition's views from its placed database (place) or,
+# for sign-off, from its final database and parasitics (final).
+PARTITION_VIEWS ?= place
+
+finish_run = LEVEL=$* BUILD_DIR=build/$* KIT_DIR=$(KIT_DIR) THREADS=$(PNR_THREADS) FLOW_HOME=$(FLOW_HOME)
+finish_log = > build/$*/logs/$(notdir $@).log 2>&1 || { tail -n 30 build/$*/logs/$(notdir $@).log; exit 1; }
+finish_inputs = flow/finish.tcl flow/settings/%.tcl flow/settings/%_finish.tcl constraints/%.func.sdc
+
+.PHONY: finish-% eco-%
+.PRECIOUS: build/%/4_cts.odb build/%/5_1_grt.odb build/%/5_route.odb build/%/5_route.spef build/%/5_eco.odb build/%/6_final.odb \
+  build/%/6_final.def build/%/6_final.v build/%/6_final.spef build/%/6_final.gds
+
+# clock tree and its timing repair
+build/%/4_cts.deps: build/%/3_place.odb flow/cts.tcl $(finish_inputs) FORCE
+	$(content_stamp)
+build/%/4_cts.odb build/%/reports/4_cts_clock.rpt &: build/%/4_cts.deps
+	mkdir -p build/$*/logs
+	$(finish_run) $(OPENROAD) -no_splash -exit flow/cts.tcl $(finish_log)
+
+# the top clocks the partitions early by their own insertion delay
+build/crp_top/4_cts.deps: build/crp_partition/reports/4_cts_clock.rpt
+
+# global route and its repair
+build/%/5_1_grt.deps: build/%/4_cts.odb flow/route.tcl $(finish_inputs) FORCE
+	$(content_stamp)
+build/%/5_1_grt.odb: build/%/5_1_grt.deps
+	$(finish_run) ROUTE_STEP=global $(OPENROAD) -no_splash -exit flow/route.tcl $(finish_log)
+
+# detailed route
+build/%/5_route.deps: build/%/5_1_grt.odb flow/route.tcl $(finish_inputs) FORCE
+	$(content_stamp)
+build/%/5_route.odb build/%/5_route.spef &: build/%/5_route.deps
+	$(finish_run) ROUTE_STEP=detailed $(OPENROAD) -no_splash -exit flow/route.tcl $(finish_log)
+
+# repair of the last misses on extracted parasitics
+build/%/5_eco.deps: build/%/5_route.odb build/%/5_route.spef flow/eco.tcl $(finish_inputs) FORCE
+	$(content_stamp)
+build/%/5_eco.odb: build/%/5_eco.deps
+	$(finish_run) $(OPENROAD) -no_splash -exit flow/eco.tcl $(finish_log)
+
+# fillers, netlists and parasitics
+build/%/6_final.deps: build/%/5_eco.odb flow/final.tcl $(finish_inputs) FORCE
+	$(content_stamp)
+build/%/6_final.odb build/%/6_final.def build/%/6_final.v build/%/6_final.spef &: build/%/6_final.deps
+	$(finish_run) $(OPENROAD) -no_splash -exit flow/final.tcl $(finish_log)
+
+# layout
+stream_lefs = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(sort $(wildcard $(KIT_DIR)/lef/asap7sc7p5t_28_*_1x.lef)) \
+  $(KIT_DIR)/lef/fakeregfile_128x64.lef
+stream_gds = $(foreach flavour,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+stream_blocks_crp_partition =
+stream_blocks_crp_top = build/crp_partition/6_final.gds
+stream_lefs_crp_top = build/crp_partition/views/crp_partition.lef
+
+build/crp_top/6_final_gds.deps: build/crp_partition/6_final.gds
+
+# The register file has no layout and stays a black box.
+build/%/6_final_gds.deps: build/%/6_final.def flow/stream.py FORCE
+	$(content_stamp)
+build/%/6_final.gds: build/%/6_final_gds.deps
+	$(KLAYOUT) -zz -r flow/stream.py -rd def=build/$*/6_final.def -rd top=$* \
+	  -rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -rd lefs="$(stream_lefs) $(stream_lefs_$*)" \
+	  -rd gds="$(stream_gds)" -rd blocks="$(stream_blocks_$*)" -rd empty=fakeregfile_128x64 -rd out=$@ \
+	  > build/$*/logs/6_final.gds.log 2>&1 || { tail -n 30 build/$*/logs/6_final.gds.log; exit 1; }
+
+# partition views from the final database, one corner a session
+ifeq ($(PARTITION_VIEWS),final)
+final_views := $(foreach view,slow typical fast,build/crp_partition/views/crp_partition_$(view).lib)
+$(final_views): build/crp_partition/views/crp_partition_%.lib: build/crp_partition/6_final.odb \
+    build/crp_partition/6_final.spef flow/views.tcl flow/settings/crp_partition.tcl \
+    flow/settings/crp_partition_finish.tcl constraints/crp_partition.func.sdc
+	mkdir -p build/crp_partition/views
+	LEVEL=crp_partition BUILD_DIR=build/crp_partition KIT_DIR=$(KIT_DIR) THREADS=$(PNR_THREADS) \
+	  FLOW_HOME=$(FLOW_HOME) VIEW=$* $(OPENROAD) -no_splash -exit flow/views.tcl \
+	  > build/crp_partition/logs/final_views_$*.log 2>&1 || { tail -n 30 build/crp_partition/logs/final_views_$*.log; exit 1; }
+endif
+
+finish-crp_partition: build/crp_partition/6_final.gds build/crp_partition/6_final.def build/crp_partition/6_final.v \
+    build/crp_partition/6_final.spef views-crp_partition ;
+
+finish-crp_top: build/crp_top/6_final.gds build/crp_top/6_final.def build/crp_top/6_final.v build/crp_top/6_final.spef ;

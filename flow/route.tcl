@@ -1,0 +1,53 @@
+source flow/finish.tcl
+set step $::env(ROUTE_STEP)
+set ::clock_tree_built 1
+
+# global route
+if {$step eq "global"} {
+  open_stage $build/4_cts.odb
+  read_constraints
+  foreach {layer adjustment} $routing_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  pin_access
+  global_route -congestion_iterations $congestion_iterations -congestion_report_file $build/reports/5_1_congestion.rpt \
+    -verbose
+  estimate_parasitics -global_routing
+  report_stage 5_1_grt_initial
+
+  # design rules with routed wires
+  repair_design
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_design.rpt
+
+  # timing with routed wires
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin $route_setup_margin
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_timing.rpt
+  check_placement -verbose
+
+  estimate_parasitics -global_routing
+  report_stage 5_1_grt
+  write_db $build/5_1_grt.odb
+  exit
+}
+
+# detailed route
+open_stage $build/5_1_grt.odb
+read_constraints
+set_thread_count $route_threads
+detailed_route -output_drc $build/reports/5_route_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+check_antennas -report_file $build/reports/5_route_antennas.rpt
+report_design_area
+write_db $build/5_route.odb
+
+# extracted parasitics
+# Extraction drops the router's patches, so it follows the database and its
+# session writes no other.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build/5_route.spef

@@ -1,0 +1,62 @@
+# partition views
+# From the clock tree on, the top is timed with the partition's views and
+# balanced to its insertion delay, both taken from the partition's build.
+set partition_build [expr {[info exists ::env(PARTITION_BUILD)] ? $::env(PARTITION_BUILD) : "build/crp_partition"}]
+foreach {corner view} {SS slow TT typical FF fast} {
+  set macro_libs($corner) [list $partition_build/views/crp_partition_$view.lib]
+}
+set partition_clock_report $partition_build/reports/4_cts_clock.rpt
+
+# corners
+set corners {SS FF}
+set setup_corner SS
+set hold_corner FF
+
+# clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_cluster_size 20
+set clock_cluster_diameter 40
+set macro_clock_buffer BUFx4_ASAP7_75t_L
+# The partitions' clock pins get a tree of their own after the flops' tree.
+# Their registers must see the top's mean arrival, so each pin is clocked
+# earlier by the partition's mean insertion delay, within the tolerance.
+set detached_clock_pins {crp_partition {clk}}
+set partition_spine_buffer BUFx24_ASAP7_75t_L
+set partition_spine_height 3.0
+set partition_clock_tolerance 10
+set partition_delay_buffer BUFx4_ASAP7_75t_L
+
+# timing repair
+# Scan mode stays at 0, because its reset bypass would join rst_n to
+# ret_link_up in one path, bounded by the functional budget, that shift mode
+# times on its own. Scan enable is free, so that the shift paths get their
+# hold buffers.
+set free_ports {scan_en}
+set cts_setup_margin 10
+set hold_margin 10
+set hold_buffer_percent 40
+
+# global route
+set routing_adjustments {M2 0.5 M3 0.3 M4 0.25 M5 0.2 M6 0.2 M7 0.2}
+set congestion_iterations 100
+set route_setup_margin 5
+
+# detailed route
+set route_threads 8
+set route_end_iteration 64
+
+# eco
+set eco_setup_margin 0
+set eco_hold_margin 5
+
+# final
+# Each gap is filled in the flavour of its neighbours, whose implant it continues.
+set filler_masters {}
+foreach flavour {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_masters ${cell}_ASAP7_75t_$flavour
+  }
+}
+set physical_masters {TAPCELL_* FILLER* DECAP*}
+set rcx_rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules

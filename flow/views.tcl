@@ -1,0 +1,40 @@
+source flow/settings/$::env(LEVEL).tcl
+source flow/settings/$::env(LEVEL)_finish.tcl
+set build [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$::env(LEVEL)"}]
+set view $::env(VIEW)
+set corner [dict get $view_corners $view]
+set_thread_count $threads
+file mkdir $build/views
+suppress_message STA 1212
+
+# one corner in this session
+# With several corners loaded, every view would get the slow clock-to-output.
+read_db $build/6_final.odb
+foreach lib [concat [lsort [glob $kit_dir/lib/*_$corner.lib]] $macro_libs($corner)] {
+  read_liberty $lib
+}
+
+# constraints without input drivers
+# write_timing_model would count the clock port's driving cell into every arc.
+# The scan ports stay free, so that the model keeps the shift arcs.
+set handle [open $sdc_file]
+set text [string map [list "\\\n" " "] [read $handle]]
+close $handle
+set kept [lsearch -all -inline -not -regexp [split $text \n] {^\s*set_driving_cell\M}]
+set handle [open $build/views_$view.sdc w]
+puts $handle [join $kept \n]
+close $handle
+set ::clock_tree_built 1
+read_sdc $build/views_$view.sdc
+unset_case_analysis [get_ports $free_ports]
+
+# extracted parasitics of the routed block
+read_spef $build/6_final.spef
+set_clock_latency -source 0 [all_clocks]
+report_clock_latency -digits 1
+
+# views
+write_timing_model -library_name $::env(LEVEL)_$view -cell_name $::env(LEVEL) $build/views/$::env(LEVEL)_$view.lib
+if {$view eq "typical"} {
+  write_abstract_lef -bloat_occupied_layers $build/views/$::env(LEVEL).lef
+}
