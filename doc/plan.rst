@@ -409,20 +409,23 @@ kit into ``build/``, and the flow reads only those. The same script checks every
 netlist and database of both levels at every stage for off-list cells and
 reports the Vt mix. SLVT is held to at most 28% of the instances of each level.
 
-Estimates
----------
+Results so far
+--------------
 
-The figures below are estimates and are not yet measured.
+The figures of the plan that runs have measured so far are below, each with
+its run in the run table. The rest are still estimates.
 
-============================== ================================================================
-Figure                         Measured by
-============================== ================================================================
-cell counts of both levels     first synthesis of each level
-header queue area per entry    trial synthesis
-partition size and cell area   first synthesis, then the floorplan script
-strip height                   global-route congestion of the first full run
-partition port budgets         flat timing across the hierarchy in the first full run
-latencies                      bench run ``latency``
-credit loop of six cycles      bench run ``rate``
-SRAM power and timing          nothing yet, the register file has a typical model only
-============================== ================================================================
+============================== ============================================= =========
+Figure                         Result                                        Run
+============================== ============================================= =========
+cells, partition               16,699 at depth 28 (plan: about 25,000)       ``p02``
+cells, top's own logic         13,843 (plan: about 15,000)                   ``p02``
+partition outline              63.18 x 127.98 um at 54.00% utilization       ``p03``
+die outline                    579.85 x 190.35 um, channels 10.21 um         ``t01``
+latencies                      14 and 4 cycles (targets 14 and 5)            ``b02``
+credit loop                    100 sectors per 100 cycles with six credits   ``b02``
+============================== ============================================= =========
+
+Still estimates: the strip height (the top is not yet routed), the partition
+port budgets (no flat timing yet), and every SRAM figure, since the register
+file has a typical model only.

@@ -91,5 +91,6 @@ figure that rests on the register file's typical-only model is an estimate.
      - 
      - 
 
+``c01`` records each of the project's own checks failing on a bad input.
 The records are in this folder, one file a run, with the placement pictures
 ``crp_partition_place.png`` and ``crp_top_place.png`` of ``p03`` and ``t01``.
