@@ -72,6 +72,15 @@ figure that rests on the register file's typical-only model is an estimate.
      - 
      - 
      - 67,253 with partitions, die 579.85 x 190.35
+   * - ``t02``
+     - crp_top
+     - clock tree
+     - +10.5
+     - 0
+     - -9.7 at FF
+     - 
+     - 
+     - 
    * - ``b01``
      - crp_top
      - four-state reset simulation
