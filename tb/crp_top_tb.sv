@@ -1091,7 +1091,7 @@ module crp_top_tb;
     max_flits_change_cycle = cycle;
   endtask
 
-  // sequencing helpers
+  // sequencing tasks
 
   task automatic cycles(int count);
     repeat (count) @(negedge clk);
