@@ -116,7 +116,9 @@ foreach inst $banks {
 # The partitions stand in one row with their clock pins on their north edges,
 # so an H-tree from the clock port reaches every pin through the same number
 # of buffers and equal wires: a buffer above the row's centre, one above the
-# centre of each half, of each pair, and so on.
+# centre of each half, of each pair, and so on. Repeaters split each branch
+# into short pieces, so that the tree's delay is mostly buffers and scales
+# between the corners as the flops' tree does.
 proc spine_buffer {name input x y} {
   global block dbu partition_spine_buffer
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $partition_spine_buffer] $name]
@@ -128,12 +130,34 @@ proc spine_buffer {name input x y} {
   return $net
 }
 
-proc spine_branch {name input pins} {
+proc spine_wire {name input from to} {
+  global partition_spine_segment
+  lassign $from from_x from_y
+  lassign $to to_x to_y
+  set rise [expr {$to_y - $from_y}]
+  set run [expr {$to_x - $from_x}]
+  set length [expr {abs($rise) + abs($run)}]
+  set pieces [expr {max(1, int(ceil($length / $partition_spine_segment)))}]
+  set net $input
+  for {set piece 1} {$piece < $pieces} {incr piece} {
+    set along [expr {$length * $piece / $pieces}]
+    if {$along <= abs($rise)} {
+      set point [list $from_x [expr {$from_y + ($rise < 0 ? -$along : $along)}]]
+    } else {
+      set across [expr {$along - abs($rise)}]
+      set point [list [expr {$from_x + ($run < 0 ? -$across : $across)}] $to_y]
+    }
+    set net [spine_buffer ${name}_repeater_$piece $net {*}$point]
+  }
+  return [spine_buffer $name $net $to_x $to_y]
+}
+
+proc spine_branch {name input from pins} {
   global partition_spine_height
   set xs [lmap iterm $pins {lindex [location $iterm] 0}]
   set ys [lmap iterm $pins {lindex [location $iterm] 1}]
-  set net [spine_buffer $name $input [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
-    [expr {[tcl::mathfunc::max {*}$ys] + $partition_spine_height}]]
+  set here [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathfunc::max {*}$ys] + $partition_spine_height}]]
+  set net [spine_wire $name $input $from $here]
   if {[llength $pins] <= 2} {
     foreach iterm $pins {
       $iterm connect $net
@@ -141,8 +165,8 @@ proc spine_branch {name input pins} {
     return
   }
   set half [expr {[llength $pins] / 2}]
-  spine_branch ${name}_0 $net [lrange $pins 0 [expr {$half - 1}]]
-  spine_branch ${name}_1 $net [lrange $pins $half end]
+  spine_branch ${name}_0 $net $here [lrange $pins 0 [expr {$half - 1}]]
+  spine_branch ${name}_1 $net $here [lrange $pins $half end]
 }
 
 set partition_pins [lsort -command {apply {{a b} {
@@ -152,26 +176,56 @@ set partition_pins [lsort -command {apply {{a b} {
 }]]
 if {[llength $partition_pins]} {
   set port_box [$clock_port getBBox]
-  set root_net [spine_buffer clkbuf_partitions [$clock_port getNet] [expr {double([$port_box xMin]) / $dbu}] \
-    [expr {double([$port_box yMin]) / $dbu - $partition_spine_height}]]
+  set port [list [expr {double([$port_box xMin]) / $dbu}] [expr {double([$port_box yMin]) / $dbu - $partition_spine_height}]]
+  set root_net [spine_buffer clkbuf_partitions [$clock_port getNet] {*}$port]
   set root [[net_driver $root_net] getInst]
-  spine_branch clkbuf_partitions_tree $root_net $partition_pins
+  spine_branch clkbuf_partitions_tree $root_net $port $partition_pins
 }
 
 # constraints of the built tree
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_constraints
 estimate_parasitics -placement
 
+# useful skew
+# Registers named here capture long paths and launch short ones, so their
+# clock pins get delay buffers, one chain for the pins of each leaf net.
+set count 0
+foreach {pattern buffers} $late_clock_pins {
+  set by_net {}
+  foreach pin [get_pins -hierarchical $pattern] {
+    dict lappend by_net [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  dict for {net pins} $by_net {
+    for {set buffer 0} {$buffer < $buffers} {incr buffer} {
+      insert_buffer -buffer_cell $late_clock_buffer -load_pins $pins -buffer_name clkbuf_late_$count \
+        -location [location [sta::sta_to_db_pin [lindex $pins 0]] 0 1.0]
+      incr count
+    }
+    puts "cts: [llength $pins] clock pins on $net later by $buffers buffers"
+  }
+}
+
 # partition balance
 # A partition's registers are clocked later than its clock pin by the
-# partition's mean insertion delay, read from its own clock tree report. The
-# flops' tree is delayed at its root until no partition pin is late, and each
-# early pin then gets delay buffers, until the partitions' registers see the
-# top's mean arrival.
+# partition's mean insertion delay, read from its own clock tree report. A
+# pin is late by its arrival less the top's mean arrival less that delay. The
+# slice ports reach the partitions without a buffer of the top, so the pins
+# are balanced at the hold corner, where no partition may be late. At the
+# setup corner the partitions then run early by the little that the wire-bound
+# tree of the partitions and the buffer-bound tree of the flops scale apart.
+# The flops' tree is delayed at its root until no pin is late, and each pin
+# early by more than the tolerance then gets delay buffers.
 proc pin_arrival {pin corner} {
   set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
   return [expr {[dict get $arrivals clk $corner] * 1e12}]
+}
+
+proc pin_lateness {pins} {
+  global hold_corner insertion
+  set due [expr {[mean_clock_arrival clk $hold_corner] - $insertion($hold_corner)}]
+  return [lmap pin $pins {expr {[pin_arrival $pin $hold_corner] - $due}}]
 }
 
 if {[llength $partition_pins]} {
@@ -187,39 +241,38 @@ if {[llength $partition_pins]} {
   set flop_roots [lmap iterm [[$clock_port getNet] getITerms] {
     expr {[$iterm isInputSignal] && [$iterm getInst] ne $root ? $iterm : [continue]}
   }]
+  set loads [lmap iterm $flop_roots {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
   set delays 0
-  while {1} {
-    set target [expr {[mean_clock_arrival clk $setup_corner] - $insertion($setup_corner)}]
-    set latest [tcl::mathfunc::max {*}[lmap pin $pins {pin_arrival $pin $setup_corner}]]
-    if {$latest <= $target + $partition_clock_tolerance} {
-      break
-    }
-    set loads [lmap iterm $flop_roots {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+  while {[tcl::mathfunc::max {*}[pin_lateness $pins]] > 0} {
     insert_buffer -buffer_cell $partition_delay_buffer -load_pins $loads -buffer_name clkbuf_delay_$delays \
       -location [location [lindex $flop_roots 0] 0 -2.0]
     incr delays
     estimate_parasitics -placement
   }
-  puts [format "cts: flops at %.1f ps after %d delay buffers, partition insertion %.1f ps, partition pins due at %.1f ps" \
-    [mean_clock_arrival clk $setup_corner] $delays $insertion($setup_corner) $target]
 
   foreach iterm $partition_pins pin $pins {
     set buffers 0
-    while {[pin_arrival $pin $setup_corner] < $target - $partition_clock_tolerance} {
+    while {[pin_lateness [list $pin]] < -$partition_clock_tolerance} {
       insert_buffer -buffer_cell $partition_delay_buffer -load_pins $pin \
         -buffer_name clkbuf_[[$iterm getInst] getId]_$buffers -location [location $iterm 0 2.0]
       incr buffers
       estimate_parasitics -placement
     }
   }
+  puts "cts: $delays delay buffers at the root of the flops' tree"
   foreach corner $corners {
-    set target [expr {[mean_clock_arrival clk $corner] - $insertion($corner)}]
+    set due [expr {[mean_clock_arrival clk $corner] - $insertion($corner)}]
     foreach pin $pins {
-      puts [format "cts: %s at %s %.1f ps, due at %.1f ps" [get_full_name $pin] $corner [pin_arrival $pin $corner] $target]
+      puts [format "cts: %s at %s %.1f ps, due at %.1f ps" [get_full_name $pin] $corner [pin_arrival $pin $corner] $due]
     }
   }
 }
 
+# The port budgets count from the register nearest the mean arrival, which
+# is chosen again once the tree is final.
+estimate_parasitics -placement
+read_constraints
+estimate_parasitics -placement
 report_stage 4_cts_tree
 report_clock_tree 4_cts
 write_db $build/4_1_tree.odb

@@ -1,11 +1,12 @@
 source flow/finish.tcl
 open_stage $build/5_route.odb
 set ::clock_tree_built 1
-read_constraints
 set block [ord::get_db_block]
 
 # The parasitics come from the route's own session, since extraction here
 # would drop the router's patches from the database written below.
+read_parasitics $build/5_route.spef
+read_constraints
 read_parasitics $build/5_route.spef
 report_stage 5_eco_before
 
@@ -66,8 +67,36 @@ foreach inst [$block getInsts] {
     lappend moved $inst
   }
 }
-set rerouted {}
+# The pins of cells beside a new or moved cell can lose their access points,
+# and the router then stops (DRT-1231) on nets that the repair never touched,
+# so the neighbours' nets are routed again as well.
+set rows {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list $inst [$box xMin] [$box xMax]]
+  }
+}
+set reach [expr {round($eco_neighbour_reach * [$block getDbUnitsPerMicron])}]
+set neighbours {}
 foreach inst $moved {
+  set box [$inst getBBox]
+  set height [expr {[$box yMax] - [$box yMin]}]
+  foreach y [list [expr {[$box yMin] - $height}] [$box yMin] [$box yMax]] {
+    if {![dict exists $rows $y]} {
+      continue
+    }
+    foreach entry [dict get $rows $y] {
+      lassign $entry other low high
+      if {$high >= [$box xMin] - $reach && $low <= [$box xMax] + $reach} {
+        dict set neighbours [$other getName] $other
+      }
+    }
+  }
+}
+
+set rerouted {}
+foreach inst [concat $moved [dict values $neighbours]] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -85,11 +114,37 @@ dict for {name net} $rerouted {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco: [llength $moved] cells placed or moved, [dict size $rerouted] nets routed again"
+puts "eco: [llength $moved] cells placed or moved, [dict size $neighbours] beside them, [dict size $rerouted] nets routed again"
 global_route -end_incremental -congestion_report_file $build/reports/5_eco_congestion.rpt
 
 # detailed route of the changed nets
+# The router can still stop on a pin that lost its access points (DRT-1231).
+# The wires of that pin's cell are then removed too and the route is run
+# again.
 set_thread_count $route_threads
-detailed_route -output_drc $build/reports/5_eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $build/reports/5_eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+  } message]
+  set output [utl::teeStringEnd]
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+  if {!$failed} {
+    break
+  }
+  if {![llength $pins] || $attempt >= $eco_route_attempts} {
+    error $message
+  }
+  foreach {line pin} $pins {
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "eco: $pin has no access point, the wires of its cell are removed"
+  }
+}
 check_antennas -report_file $build/reports/5_eco_antennas.rpt
 write_db $build/5_eco.odb

@@ -1,7 +1,6 @@
 source flow/finish.tcl
 open_stage $build/5_eco.odb
 set ::clock_tree_built 1
-read_constraints
 
 # fillers
 filler_placement $filler_masters
@@ -33,6 +32,8 @@ write_verilog -include_pwr_gnd $build/6_final_physical.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $build/6_final.spef
+read_parasitics $build/6_final.spef
+read_constraints
 read_parasitics $build/6_final.spef
 
 # reports

@@ -18,8 +18,10 @@ build/%/4_cts.odb build/%/reports/4_cts_clock.rpt &: build/%/4_cts.deps
 	mkdir -p build/$*/logs
 	$(finish_run) $(OPENROAD) -no_splash -exit flow/cts.tcl $(finish_log)
 
-# the top clocks the partitions early by their own insertion delay
-build/crp_top/4_cts.deps: build/crp_partition/reports/4_cts_clock.rpt
+# the top clocks the partitions early by their own insertion delay, and is
+# timed with their views from the clock tree on
+build/crp_top/4_cts.deps: build/crp_partition/reports/4_cts_clock.rpt \
+  $(foreach view,slow typical fast,build/crp_partition/views/crp_partition_$(view).lib)
 
 # global route and its repair
 build/%/5_1_grt.deps: build/%/4_cts.odb flow/route.tcl $(finish_inputs) FORCE

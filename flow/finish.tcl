@@ -38,8 +38,11 @@ proc open_stage {database} {
 }
 
 # The SDC is read again once the tree is built, so that the clocks are
-# propagated and the port budgets count from the registers' mean arrival. Scan
-# enable and scan mode stay free, so that the shift paths are repaired too.
+# propagated and the port budgets count from the register nearest the mean
+# arrival. That register is chosen when the SDC is read and kept, so the
+# parasitics are loaded first, and a SPEF is read again after the SDC, whose
+# loads it would otherwise time wrongly. The test ports of free_ports stay
+# free, so that the shift paths are repaired too.
 proc read_constraints {} {
   global sdc_file free_ports
   read_sdc $sdc_file

@@ -5,6 +5,7 @@ set ::clock_tree_built 1
 # global route
 if {$step eq "global"} {
   open_stage $build/4_cts.odb
+  estimate_parasitics -placement
   read_constraints
   foreach {layer adjustment} $routing_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -38,7 +39,6 @@ if {$step eq "global"} {
 
 # detailed route
 open_stage $build/5_1_grt.odb
-read_constraints
 set_thread_count $route_threads
 detailed_route -output_drc $build/reports/5_route_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 check_antennas -report_file $build/reports/5_route_antennas.rpt

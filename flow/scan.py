@@ -218,17 +218,19 @@ def stitch(design, settings, chains_path):
         core_chains = count
         chains = bands(flops, count, column)
 
-    # core chains continue through the partitions from west to east
+    # core chains run through the partitions from west to east first and then
+    # back through this level's flops from east to west, so that no hop
+    # crosses the die to reach a port on the west edge
     partitions = []
     if settings.tcl("info exists partition_master") == "1":
         partitions = sorted((inst for inst in block.getInsts()
                              if inst.getMaster().getName() == settings.text("partition_master")),
                             key=lambda inst: inst.getBBox().xMin())
     for index, chain in enumerate(chains):
-        if not partitions or index >= core_chains:
-            end_properly(chain, exclude)
-        if index < core_chains:
-            chain.extend(partitions)
+        if partitions and index < core_chains:
+            chain.reverse()
+            chain[:0] = partitions
+        end_properly(chain, exclude)
 
     # ports connect straight to the chain ends and get their buffers from buffer_ports
     for index, chain in enumerate(chains):

@@ -26,15 +26,15 @@ def read_def(tech_file, lefs, def_file):
 
 
 def add_block(layout, path):
-    # A hardened block's own vias may share names with the top's, so every
-    # cell of the block that is no kit cell is renamed after the block before
-    # its tree is copied into the top's cell of the same name.
+    # A hardened block's vias may share names with the top's and differ from
+    # them, so they are renamed after the block before its tree is copied into
+    # the top's cell of the same name. Its other cells are the kit's and its
+    # black boxes, which keep their names.
     block = pya.Layout()
     block.read(path)
     block_top = block.top_cell()
     for cell in block.each_cell():
-        known = layout.cell(cell.name)
-        if cell.cell_index() != block_top.cell_index() and (known is None or cell.name.startswith("VIA")):
+        if cell.name.startswith("VIA"):
             cell.name = f"{block_top.name}_{cell.name}"
     target = layout.cell(block_top.name)
     if target is None:

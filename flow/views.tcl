@@ -24,11 +24,12 @@ set kept [lsearch -all -inline -not -regexp [split $text \n] {^\s*set_driving_ce
 set handle [open $build/views_$view.sdc w]
 puts $handle [join $kept \n]
 close $handle
+# The SDC comes between two reads of the parasitics, so that the register
+# nearest the mean arrival is chosen with its wires and the loads are timed.
+read_spef $build/6_final.spef
 set ::clock_tree_built 1
 read_sdc $build/views_$view.sdc
 unset_case_analysis [get_ports $free_ports]
-
-# extracted parasitics of the routed block
 read_spef $build/6_final.spef
 set_clock_latency -source 0 [all_clocks]
 report_clock_latency -digits 1

@@ -15,6 +15,7 @@ set clock_cluster_diameter 40
 # and then joined to the nearest leaf of the register tree.
 set detached_clock_pins {fakeregfile_128x64 {rclk wclk}}
 set macro_clock_buffer BUFx4_ASAP7_75t_L
+set late_clock_pins {}
 
 # timing repair
 set cts_setup_margin 10
@@ -38,6 +39,8 @@ set route_end_iteration 64
 # eco
 set eco_setup_margin 0
 set eco_hold_margin 5
+set eco_neighbour_reach 1.0
+set eco_route_attempts 3
 
 # final
 # Each gap is filled in the flavour of its neighbours, whose implant it continues.

@@ -11,14 +11,17 @@ set dont_use_file $kit_dir/dont_use.txt
 set rc_file $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set site asap7sc7p5t
 
-# M2 repeats seven tracks in every pair of rows, where the cell pins are
+# M2 repeats seven tracks in every pair of rows, where the cell pins are. The
+# M4 tracks are offset by half a pitch from the partition's, since the
+# partitions stand 1.08 um (22.5 pitches) above the die's south edge, so that
+# their west and east pins lie on the top's tracks.
 set tracks {
   {M1 0.009 0.036 0.009 0.036}
   {M2 0.009 0.036 0.045 0.270} {M2 0.009 0.036 0.081 0.270} {M2 0.009 0.036 0.117 0.270}
   {M2 0.009 0.036 0.153 0.270} {M2 0.009 0.036 0.189 0.270} {M2 0.009 0.036 0.225 0.270}
   {M2 0.009 0.036 0.270 0.270}
   {M3 0.009 0.036 0.009 0.036}
-  {M4 0.009 0.036 0.012 0.048}
+  {M4 0.009 0.036 0.036 0.048}
   {M5 0.012 0.048 0.012 0.048}
   {M6 0.012 0.048 0.016 0.064}
   {M7 0.016 0.064 0.016 0.064}

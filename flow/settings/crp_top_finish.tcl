@@ -22,10 +22,19 @@ set macro_clock_buffer BUFx4_ASAP7_75t_L
 # Their registers must see the top's mean arrival, so each pin is clocked
 # earlier by the partition's mean insertion delay, within the tolerance.
 set detached_clock_pins {crp_partition {clk}}
-set partition_spine_buffer BUFx24_ASAP7_75t_L
+set partition_spine_buffer BUFx12_ASAP7_75t_L
 set partition_spine_height 3.0
+set partition_spine_segment 40.0
 set partition_clock_tolerance 10
 set partition_delay_buffer BUFx4_ASAP7_75t_L
+# The credit counters and the capture gates sit at the centre of the strip and
+# take the partitions' flit valid and port across half the die, while what
+# they launch is local, so they are clocked two buffers late.
+set late_clock_pins {
+  g_port*.u_credit.*_reg/CLK 2
+  u_xbar.g_port*.u_capture_gate.u_icg/CLK 2
+}
+set late_clock_buffer BUFx4_ASAP7_75t_L
 
 # timing repair
 # Scan mode stays at 0, because its reset bypass would join rst_n to
@@ -49,6 +58,8 @@ set route_end_iteration 64
 # eco
 set eco_setup_margin 0
 set eco_hold_margin 5
+set eco_neighbour_reach 1.0
+set eco_route_attempts 3
 
 # final
 # Each gap is filled in the flavour of its neighbours, whose implant it continues.
