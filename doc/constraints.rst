@@ -51,10 +51,10 @@ Ports                                      Clock     Input    Output
 ========================================== ========= ======== ========
 
 The core scan ports are not used in functional mode but are constrained so
-that no endpoint is left open. Their 180 ps (20% of the period) leave about
-180 ps of margin on the end of each core chain, which runs from the last
-flop of partition 7 at the east end (about 120 ps to its pin) across about
-590 um to the west edge (400 ps of buffered wire).
+that no endpoint is left open. Each core chain starts and ends on the west
+edge, entering partition 0 and leaving from a flop of the top at the west end
+of the strip, so its 180 ps (20% of the period) outside leave a short wire
+inside.
 
 Partition budgets
 -----------------
@@ -135,6 +135,47 @@ The maximum delays are one core period, the specification's longest bound,
 and ignore clock latency. Clock groups and full false paths are not used,
 because they would remove the bound. The partition has no exception on its
 ports: its reset is synchronous.
+
+Clock-domain crossings
+----------------------
+
+Only the register port and the two reset pins cross between clock domains.
+The register port hands each request from ``reg_clk`` to ``clk`` and back by
+the four-phase handshake of the interface specification, so only the request
+and the acknowledge pass through synchronizers, and every other bit is held
+stable while it is sampled. Each crossing has an entry in the top's sign-off
+configuration.
+
+============ ==================================== ======= =============================================== =================================
+Scheme       From                                 Clock   To                                              Qualified by
+============ ==================================== ======= =============================================== =================================
+synchronizer ``u_reg_port.request``               reg_clk ``u_regs.u_request_sync``
+synchronizer ``u_regs.acknowledge``               clk     ``u_reg_port.u_acknowledge_sync``
+held data    ``u_reg_port.request_address``,      reg_clk configuration, counters, overflow clear and     ``u_regs.u_request_sync``
+             ``request_write``, ``request_wdata``         ``u_regs.read_data``
+held data    ``u_regs.read_data``                 clk     ``u_reg_port.reg_rdata``                        ``u_reg_port.u_acknowledge_sync``
+reset        ``rst_n``                            none    ``u_reset_ctrl.u_core_sync`` (clk)
+reset        ``reg_rst_n``                        none    ``u_reset_ctrl.u_register_core_sync`` (clk),
+                                                          ``u_reset_ctrl.u_register_port_sync`` (reg_clk)
+============ ==================================== ======= =============================================== =================================
+
+The register port loads the address, write flag and write data only when it
+takes a request, and keeps them until it sees the acknowledge, so they are
+stable whenever the synchronized request can start an access. The core loads
+``read_data`` at the access and keeps it until the next one, which cannot
+start before the synchronized request has fallen, and ``reg_rdata`` is loaded
+only while the synchronized acknowledge is high. Every synchronizer has two
+stages, and its first stage drives only the second.
+
+The reset entries hold in functional mode. In shift mode ``scan_mode``
+bypasses the reset synchronizers, but every flop then takes its scan input,
+so no reset reaches a register's data and the mode has no entry. The
+partition has a single clock and takes ``rst_n`` already synchronized from
+the top's reset pipeline, timed as an ordinary input, so it has no crossing.
+
+Sign-off judges the structure only. That the held bits are stable while they
+are sampled rests on the handshake itself and on the bench's register and
+register-port reset runs.
 
 Checks
 ------

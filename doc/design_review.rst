@@ -162,6 +162,17 @@ part in it and were given only the requirements and the plan.
      - Protocol model ``lock_messages``, ``maxflits`` for alternating
        hand-over, ``contention``
 
+   * - R12
+     - Each core chain ended with the hop from partition 7 at the east end to
+       ``scan_out[k]`` on the west edge, 840 ps of buffered wire at global
+       route, and failed its functional-mode budget by 210 ps.
+     - medium
+     - The chains enter the partitions first and return from partition 7
+       through the top's flops from east to west, so they start and end on the
+       west edge and no hop crosses the die.
+     - Top timing from the clock tree on, scan shift simulation of the top
+
 Rows S1 to S5 come from a second review of the revised lock and credit
 protocol, made in the same way, and row R11 is a case that the first review
-left to the protocol model.
+left to the protocol model. Row R12 was found at the top's first global
+route.

@@ -231,7 +231,10 @@ Power grid
 Layer      Width    Pair space   Pitch        Purpose
 ========== ======== ============ ============ ==================================================
 M1, M2     0.018    (rails)      0.54         cell rails in the strip and channels
-M5, M6     as in the partition                straps over the top's own rows
+M5         0.12     0.072        5.4          straps over the top's own rows, as in the
+                                              partition
+M6         0.288    0.096        5.4          straps over the top's own rows, as in the
+                                              partition
 M7         0.544    0.352        19.968       vertical straps in the free part of each period,
                                               joined to the partitions' M6 pins
 M8         1.6      8.4          20           horizontal straps
@@ -246,11 +249,30 @@ carry no resistance in the platform's RC setup, so the flow gives them the
 extraction rules' 8.4e-3 and 8.9e-3 ohm per square. The static drop budget of 2.5% per rail is split 0.7% to
 the partition and 1.8% to the top.
 
+The static drop is analysed from the supplies' real entry points, not over
+every M9 strap. The bump rows stand at y = 20 + 40j um, and each bump is
+taken as three points on the centre line of the M9 strap under it, at the
+bump's centre and 6 um below and above it. The partition is fed at its M6
+pins, where the top's M7 straps land.
+
+========== ====== ====================================================== ========
+Level      Net    Sources                                                Points
+========== ====== ====================================================== ========
+top        VSS    bumps at x = 20 + 80k, y = 20 + 40j um (k = 0 to 6,      105
+                  j = 0 to 4)
+top        VDD    bumps at x = 60 + 80k, y = 20 + 40j um (k = 0 to 6,      105
+                  j = 0 to 4)
+partition  both   the M6 pins                                            23 each
+========== ====== ====================================================== ========
+
 Scan
 ~~~~
 
-Chains 0 to 7 run through the top's own ``clk`` flops, in bands from south to
-north like the partition's, and then through chain k of partitions 0 to 7 in
-order, hopping across the channels from each partition's ``scan_out[k]`` on
-its east edge to the next one's ``scan_in[k]`` on its west edge. Chain 8 holds
-the ``reg_clk`` flops, so no chain changes clock domain.
+Chain k (0 to 7) enters partition 0 from ``scan_in[k]`` on the west edge,
+runs through chain k of partitions 0 to 7 in order, hopping across the
+channels from each partition's ``scan_out[k]`` on its east edge to the next
+one's ``scan_in[k]`` on its west edge, and returns from partition 7 through
+the top's own ``clk`` flops to ``scan_out[k]``. The top's flops are sorted
+into bands from south to north like the partition's, and each band runs from
+east to west, so no hop crosses the die. Chain 8 holds the ``reg_clk`` flops,
+so no chain changes clock domain.

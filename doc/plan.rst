@@ -247,11 +247,11 @@ controlled from the pins during test.
 
 Each partition has eight chains, ``scan_in[7:0]`` on its west edge and
 ``scan_out[7:0]`` on its east edge, stitched by location. At the top, core
-chain ``k`` (0 to 7) runs through a share of the top's own ``clk`` flops and
-then through chain ``k`` of partitions 0 to 7 in order, hopping across each
-10 um channel. Chain 8 holds the ``reg_clk`` flops. No chain changes clock
-domain. The top's scan ports are on the west edge, so every core chain ends
-with a wire from partition 7 back across the die.
+chain ``k`` (0 to 7) runs through chain ``k`` of partitions 0 to 7 in order,
+hopping across each 10 um channel, and then back through a share of the
+top's own ``clk`` flops from east to west. Chain 8 holds the ``reg_clk``
+flops. No chain changes clock domain. The top's scan ports are on the west
+edge, where every core chain starts and ends, so no hop crosses the die.
 
 Floorplan
 ---------

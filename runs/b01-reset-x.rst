@@ -1,5 +1,5 @@
 Run b01: four-state reset simulation finds ret_last unknown
-==========================================================
+===========================================================
 
 ``make reset-x`` simulates ``crp_top`` in Icarus with every input unknown
 except the clocks and resets, and checks that no control output is unknown

@@ -1,5 +1,5 @@
 Runs p01 and p02: trial synthesis and header queue depth
-=======================================================
+========================================================
 
 ``p01`` was the first synthesis of the partition with ``flow/synth.tcl`` at
 SS on LVT and RVT, with ``HEADER_QUEUE_DEPTH`` at 24, timed in OpenSTA with

@@ -51,3 +51,14 @@ output_ns = [0.0, 4.0]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
+
+# power and static drop
+# The partition is tested where it stands, so its activity is that of u_part0
+# in the top's workload run, over the steady traffic between the figures that
+# the run prints. The supplies are fed at the M6 pins, where the top's M7
+# straps land.
+[power]
+mode = "func"
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"

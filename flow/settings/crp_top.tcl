@@ -1,6 +1,7 @@
 # kit and partition views
 set kit_dir [expr {[info exists ::env(KIT_DIR)] ? $::env(KIT_DIR) : "build/kit"}]
-set views_dir build/crp_partition/views
+set partition_build [expr {[info exists ::env(PARTITION_BUILD)] ? $::env(PARTITION_BUILD) : "build/crp_partition"}]
+set views_dir $partition_build/views
 set tech_lef $kit_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs [lsort [glob -nocomplain $kit_dir/lef/asap7sc7p5t_28_*_1x.lef]]
 set macro_lefs [list $kit_dir/lef/fakeregfile_128x64.lef $views_dir/crp_partition.lef]

@@ -1,10 +1,6 @@
-# partition views
-# From the clock tree on, the top is timed with the partition's views and
-# balanced to its insertion delay, both taken from the partition's build.
-set partition_build [expr {[info exists ::env(PARTITION_BUILD)] ? $::env(PARTITION_BUILD) : "build/crp_partition"}]
-foreach {corner view} {SS slow TT typical FF fast} {
-  set macro_libs($corner) [list $partition_build/views/crp_partition_$view.lib]
-}
+# partition insertion delay
+# The top is balanced to the partition's insertion delay, read from the
+# clock tree report in the partition's build.
 set partition_clock_report $partition_build/reports/4_cts_clock.rpt
 
 # corners
