@@ -20,6 +20,7 @@ include flow/pnr.mk
 include flow/finish.mk
 include model/model.mk
 include tests/checks.mk
+include flow/checks.mk
 
 LEVELS := crp_partition crp_top
 
@@ -46,13 +47,16 @@ ci-flow: kit cell-list-selftest place-crp_partition check-floorplan-crp_partitio
 ci: test ci-flow
 
 # both levels to GDS, then sign-off and the project's own checks
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
+SIGNOFF_FLAGS ?=
 signoff:
-	$(MAKE) finish-crp_partition
+	$(MAKE) finish-crp_partition PARTITION_VIEWS=final
 	failed=0; \
-	signoff run signoff/crp_partition.toml -j $(THREADS) || failed=1; \
+	signoff run signoff/crp_partition.toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed=1; \
 	$(MAKE) finish-crp_top PARTITION_VIEWS=final || failed=1; \
-	signoff run signoff/crp_top.toml -j $(THREADS) || failed=1; \
+	signoff run signoff/crp_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed=1; \
 	$(MAKE) check-cells check-floorplan-crp_partition check-floorplan-crp_top || failed=1; \
+	$(MAKE) flat-timing check-clock-balance FLAT_JOBS=4 || failed=1; \
 	$(MAKE) reset-x RESET_X_VIEW=netlist scan-shift-crp_partition scan-shift-crp_top || failed=1; \
 	test $$failed -eq 0
 
