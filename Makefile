@@ -28,8 +28,20 @@ LEVELS := crp_partition crp_top
 
 all: place-crp_partition views-crp_partition place-crp_top
 
+# RTL freeze
+# rtl/frozen.md5 lists the frozen sources and is written by make rtl-freeze.
+# A later change to the RTL needs a reason from a report, a review or a
+# failing test, and renews the list.
+.PHONY: rtl-freeze check-rtl-freeze
+rtl-freeze:
+	md5sum rtl/*.sv > rtl/frozen.md5
+
+check-rtl-freeze:
+	md5sum --quiet -c rtl/frozen.md5
+	test "$$(ls rtl/*.sv | LC_ALL=C sort)" = "$$(cut -d' ' -f3 rtl/frozen.md5 | LC_ALL=C sort)"
+
 # function checks of both levels
-test:
+test: check-rtl-freeze
 	python3 -m unittest discover -s model -p 'test_*.py'
 	$(MAKE) reset-x
 	failed=0; for level in $(LEVELS); do \
@@ -47,13 +59,19 @@ ci-flow: kit cell-list-selftest place-crp_partition check-floorplan-crp_partitio
 ci: test ci-flow
 
 # both levels to GDS, then sign-off and the project's own checks
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
+# The partition's sign-off runs beside the top's layout, which needs only its
+# views. SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
 SIGNOFF_FLAGS ?=
+SIGNOFF_THREADS ?= 4
 signoff:
 	$(MAKE) finish-crp_partition PARTITION_VIEWS=final
+	mkdir -p build/logs
 	failed=0; \
-	signoff run signoff/crp_partition.toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed=1; \
+	signoff run signoff/crp_partition.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > build/logs/signoff_crp_partition.log 2>&1 & \
+	partition=$$!; \
 	$(MAKE) finish-crp_top PARTITION_VIEWS=final || failed=1; \
+	wait $$partition || failed=1; \
+	cat build/logs/signoff_crp_partition.log; \
 	signoff run signoff/crp_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed=1; \
 	$(MAKE) check-cells check-floorplan-crp_partition check-floorplan-crp_top || failed=1; \
 	$(MAKE) flat-timing check-clock-balance FLAT_JOBS=4 || failed=1; \

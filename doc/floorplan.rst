@@ -179,7 +179,8 @@ and clock, so soft blockages keep logic out of them.
 The core is seven pitches plus one partition wide and one partition plus a
 60 um strip high. Its west margin is 1.296 um (3 x 0.432 um) and its south
 margin 1.08 um. With the partition of the first synthesis this gives the
-figures below, near the plan's 590 x 200 um and its ratio of 3 to 1.
+figures below, near the plan's 590 x 200 um and its ratio of 3 to 1. The
+floorplan check holds the die between 2.8:1 and 3.2:1.
 
 =========================================== ==================
 Item                                        Value

@@ -34,6 +34,7 @@ TARGETS = {
         "chains": 9,
         "partitions": 8,
         "channel_max": 12.0,
+        "outline_ratio": (2.8, 3.2),
         "reserved_layer": "M7",
         "reserved_share": 1 / 3,
     },
@@ -230,6 +231,11 @@ if level == "crp_partition":
     check(not rows_inside, "no row within a bank keep-out")
 
 if level == "crp_top":
+    die = block.getDieArea()
+    width, height = micron(die.dx()), micron(die.dy())
+    low, high = target["outline_ratio"]
+    check(low <= width / height <= high,
+          f"die {width:.2f} x {height:.2f} um, {width / height:.2f}:1, within {low} to {high}:1")
     partitions = sorted((inst for inst in block.getInsts() if inst.getMaster().getName() == "crp_partition"),
                         key=lambda inst: inst.getBBox().xMin())
     check(len(partitions) == target["partitions"], f"{len(partitions)} partitions")
