@@ -48,7 +48,7 @@ set congestion_iterations 100
 set route_setup_margin 5
 
 # detailed route
-set route_threads 8
+set route_threads 12
 set route_end_iteration 64
 
 # eco
