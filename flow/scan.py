@@ -49,7 +49,8 @@ class Settings:
 
 def family(master_name):
     # a cell's function without its drive and flavour, as SDFH for SDFHx2_ASAP7_75t_L
-    return re.sub(r"x\d+$", "", master_name.split("_ASAP7_75t_")[0])
+    # and BUF for BUFx16f_ASAP7_75t_R
+    return re.sub(r"x\d+f?$", "", master_name.split("_ASAP7_75t_")[0])
 
 
 def flavour(master_name):
