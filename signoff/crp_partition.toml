@@ -62,3 +62,14 @@ mode = "func"
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# unread inputs
+[[allow]]
+what = "unread_input"
+names = ["slice_header[2]", "slice_header[3]", "slice_header[4]"]
+reason = "header bits 4:2 are replaced by the class code, as the interface specification states, so the incoming bits are never read"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the partition takes its reset already synchronized from the top and has no reset synchronizer for scan_mode to bypass; the port keeps the partition's test interface that of the plan"
