@@ -409,6 +409,17 @@ kit into ``build/``, and the flow reads only those. The same script checks every
 netlist and database of both levels at every stage for off-list cells and
 reports the Vt mix. SLVT is held to at most 28% of the instances of each level.
 
+RTL freeze
+----------
+
+The RTL is frozen. The first whole sign-off run of both levels (run ``s01``)
+and the own checks that followed it called for no change to the RTL. Their
+failures lie in the flow, the bench and the constraints. ``rtl/frozen.md5``
+lists the frozen sources with their checksums, and ``make test`` fails when a
+source differs from it or a source is added or removed. A later RTL change
+needs a reason from a report, a review or a failing test, is recorded in
+this plan and in the run table, and renews the list with ``make rtl-freeze``.
+
 Results so far
 --------------
 
@@ -418,14 +429,19 @@ its run in the run table. The rest are still estimates.
 ============================== ============================================= =========
 Figure                         Result                                        Run
 ============================== ============================================= =========
-cells, partition               16,699 at depth 28 (plan: about 25,000)       ``p02``
+cells, partition               16,681 at depth 28 (plan: about 25,000)       ``s01``
 cells, top's own logic         13,843 (plan: about 15,000)                   ``p02``
-partition outline              63.18 x 127.98 um at 54.00% utilization       ``p03``
+partition outline              63.18 x 127.98 um, 54.00% at the start,       ``p03``,
+                               60% final                                     ``p06``
 die outline                    579.85 x 190.35 um, channels 10.21 um         ``t01``
-latencies                      14 and 4 cycles (targets 14 and 5)            ``b02``
+partition insertion delay      226.1 ps at SS, 130.2 ps at FF                ``p06``
+partition static drop          0.622% (limit 0.7%)                           ``s01``
+partition power                36.8 mW in the workload run                   ``s01``
+latencies                      14 and 4 cycles (targets 14 and 5)            ``s01``
 credit loop                    100 sectors per 100 cycles with six credits   ``b02``
 ============================== ============================================= =========
 
-Still estimates: the strip height (the top is not yet routed), the partition
-port budgets (no flat timing yet), and every SRAM figure, since the register
-file has a typical model only.
+Still estimates: the partition port budgets (no flat timing on one build
+yet), and every SRAM figure, since the register file has a typical model
+only. The strip height of 60 um routed without overflow in ``t03`` and
+``t04``, with the depth-24 partition's outline.

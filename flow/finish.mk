@@ -78,7 +78,14 @@ $(final_views): build/crp_partition/views/crp_partition_%.lib: build/crp_partiti
 	  > build/crp_partition/logs/final_views_$*.log 2>&1 || { tail -n 30 build/crp_partition/logs/final_views_$*.log; exit 1; }
 endif
 
-finish-crp_partition: build/crp_partition/6_final.gds build/crp_partition/6_final.def build/crp_partition/6_final.v \
+# final picture, drawn without a display
+build/%/6_final.png: build/%/6_final_png.deps
+	$(finish_run) IMAGE_STAGE=6_final QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -gui flow/image.tcl $(finish_log)
+
+build/%/6_final_png.deps: build/%/6_final.odb flow/image.tcl FORCE
+	$(content_stamp)
+
+finish-crp_partition: build/crp_partition/6_final.png build/crp_partition/6_final.gds build/crp_partition/6_final.def build/crp_partition/6_final.v \
     build/crp_partition/6_final.spef views-crp_partition ;
 
-finish-crp_top: build/crp_top/6_final.gds build/crp_top/6_final.def build/crp_top/6_final.v build/crp_top/6_final.spef ;
+finish-crp_top: build/crp_top/6_final.png build/crp_top/6_final.gds build/crp_top/6_final.def build/crp_top/6_final.v build/crp_top/6_final.spef ;

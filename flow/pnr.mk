@@ -53,9 +53,9 @@ build/%/3_place.deps: build/%/3_2_scan.odb flow/place.tcl flow/settings/%.tcl co
 
 # placement picture, drawn without a display
 build/%/3_place.png: build/%/3_place_png.deps
-	$(pnr_run) PLACE_STEP=image QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -gui flow/place.tcl $(pnr_log)
+	$(pnr_run) IMAGE_STAGE=3_place QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -gui flow/image.tcl $(pnr_log)
 
-build/%/3_place_png.deps: build/%/3_place.odb flow/place.tcl FORCE
+build/%/3_place_png.deps: build/%/3_place.odb flow/image.tcl FORCE
 	$(content_stamp)
 
 # partition views, one corner a session

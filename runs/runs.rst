@@ -81,6 +81,42 @@ figure that rests on the register file's typical-only model is an estimate.
      - 
      - 
      - 
+   * - ``t03``
+     - crp_top
+     - global route, chains returning west, depth-24 partition views
+     - +2.2
+     - 0
+     - +0.8 at FF
+     - 0
+     - 
+     - 65,674, 62% of the core
+   * - ``t04``
+     - crp_top
+     - detailed route and final of ``t03``, no ECO
+     - -31.7
+     - -238.6
+     - -0.5 at FF
+     - 
+     - 0 router violations
+     - 65,674, 62% of the core
+   * - ``p06``
+     - crp_partition
+     - final and GDS at depth 28, ECO set aside
+     - -1.8
+     - -2.4
+     - +4.8 at FF
+     - 0
+     - 0 router violations
+     - 4,623, 60% of the core
+   * - ``s01``
+     - both
+     - whole sign-off run of ``p06`` and ``t04``
+     - -0.041 partition, -76.2 top
+     - 
+     - +4.7 partition, -7.8 top
+     - 
+     - 0 in the partition's deck
+     - 3,463 of cells, partition
    * - ``b01``
      - crp_top
      - four-state reset simulation
@@ -102,4 +138,7 @@ figure that rests on the register file's typical-only model is an estimate.
 
 ``c01`` records each of the project's own checks failing on a bad input.
 The records are in this folder, one file a run, with the placement pictures
-``crp_partition_place.png`` and ``crp_top_place.png`` of ``p03`` and ``t01``.
+``crp_partition_place.png`` and ``crp_top_place.png`` of ``p03`` and ``t01``
+and the final layout pictures ``crp_partition_final.png`` of ``p06`` and
+``crp_top_final.png`` of ``t04``. ``signoff.csv`` holds the figures of the
+whole sign-off run ``s01``.

@@ -1246,6 +1246,7 @@ module crp_top_tb;
     #(period_ns * 0.25);
     rst_n = 1'b1;
     wait_link_up(200);
+    $asserton;
     cycles(4);
   endtask
 
@@ -2226,6 +2227,10 @@ module crp_top_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
+
+    // A netlist may start from any state, and the design's own assertions
+    // hold only once its resets have taken effect, so they wait for the link.
+    $assertoff;
 
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
