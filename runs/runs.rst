@@ -117,6 +117,15 @@ figure that rests on the register file's typical-only model is an estimate.
      - 
      - 0 in the partition's deck
      - 3,463 of cells, partition
+   * - ``s01b``
+     - crp_partition
+     - bench, gatesim and structure again after the fixes of ``s01``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - ``b01``
      - crp_top
      - four-state reset simulation

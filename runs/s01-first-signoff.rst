@@ -93,6 +93,25 @@ gatesim                every run fails at time 0 on an assertion of the partitio
 The top's ``drc``, ``mutants``, ``levels`` and ``record`` results are given
 below if the run ended before this record was written.
 
+Own checks
+----------
+
+The project's own checks ran on the same databases.
+
+====================================== ======== ==================================================
+Check                                  Result   Figure
+====================================== ======== ==================================================
+cell list and Vt mix, both levels      pass     every netlist and database of each level
+floorplan and scan targets, partition  pass     chains of 594 to 595 flops, banks and keep-outs
+floorplan and scan targets, top        pass     die 573.05 x 188.73 um (3.04:1), channels 10.21
+                                                um, measured on the depth-24 outline
+scan shift, partition                  pass     8 chains of 594 to 595 flops
+scan shift, top                        pass     9 chains of 79 to 4,969 flops, through the
+                                                eight partitions
+four-state reset, netlists             fail     ``ret<M>_last`` unknown in every sampled cycle,
+                                                from the top's out-of-date netlist
+====================================== ======== ==================================================
+
 Fixes that followed
 -------------------
 
@@ -104,7 +123,10 @@ Fixes that followed
 - The partition lists ``scan_mode`` and ``slice_header[4:2]`` as unread, with
   the interface specification's reason.
 - The bench switches the design's assertions on once the link is up, so that a
-  netlist's random start before the first reset is not judged.
+  netlist's random start before the first reset is not judged. A run of
+  ``signoff run --only bench,gatesim`` on the partition then passed 15 of 15
+  bench items and 24 of 24 gatesim items, and ``--only structure`` passed 7
+  of 7 items with the unread inputs listed (``s01b``).
 
 Still open: the top rebuilt by ``make`` from the depth-28 partition and a
 fresh top netlist, the ECO stage's routing, the fanout of the partition's
