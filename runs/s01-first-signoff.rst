@@ -40,6 +40,9 @@ Top
 
 ::
 
+    SIGNOFF FAIL crp_top (not signed off): 17 passed; failed: gatesim, rtl, structure, macros, power, ir, drc, lvs, slack, clocks, electrical; open: levels; not applicable: frozen, antenna, rebuilt, faults, record
+    figures: synth_cells=13837 die_area_um2=1.0815e+05 core_area_um2=1.0643e+05 cell_area_um2=2349.2 wire_length_um=6.4585e+05 setup_slack_ns=-0.56156 hold_slack_ns=-0.007839
+
     FAIL  structure    4 of 6 items passed
     FAIL  electrical   6 of 13 items passed
     FAIL  slack        23 of 30 items passed
@@ -52,8 +55,9 @@ Top
     FAIL  gatesim      0 of 24 items passed
 
 Placement, grid, routing, parasitics, corners, crossings, equivalence,
-exceptions, constraints, the SDC check, the bench and coverage pass. The
-failures have these causes.
+exceptions, constraints, the SDC check, the bench, coverage, mutants and the
+goals pass. Levels is open, since the partition has no passing whole run.
+The failures have these causes.
 
 ====================== ==================================================================
 Failing check          Figure and cause
@@ -88,10 +92,13 @@ power, ir              stopped: the locked limits give the register file 1.5 mW 
                        partitions
 gatesim                every run fails at time 0 on an assertion of the partition's
                        RTL, as at the partition
+drc                    the partition's cell differs from its library, and the deck's
+                       markers (32,678 on M1 minimum area, and a few of spacing and
+                       bends on M2 to M6) lie along y = 127.2 to 127.9 um, where the
+                       depth-28 partition reaches 1.62 um above the outline the top
+                       was placed with. The deck ran on 221 of the die's 1,102
+                       windows.
 ====================== ==================================================================
-
-The top's ``drc``, ``mutants``, ``levels`` and ``record`` results are given
-below if the run ended before this record was written.
 
 Own checks
 ----------

@@ -17,3 +17,21 @@ crp_partition,setup_slack_ns,-4.1e-05
 crp_partition,synth_cells,16681
 crp_partition,timed_endpoints,20320
 crp_partition,wire_length_um,141613
+crp_top,bench_credit_latency_cycles,4
+crp_top,bench_raw_flits_per_100_sectors,125
+crp_top,bench_sector_latency_cycles,14
+crp_top,bench_sector_rate_pct,100
+crp_top,bench_workload_end_ns,2877
+crp_top,bench_workload_start_ns,150
+crp_top,cell_area_um2,2349.23
+crp_top,core_area_um2,106430
+crp_top,die_area_um2,108151
+crp_top,excepted_endpoints,1996
+crp_top,exceptions,16
+crp_top,hold_slack_ns,-0.007839
+crp_top,max_delays_ns,0.909
+crp_top,period_ns,0.909
+crp_top,setup_slack_ns,-0.561557
+crp_top,synth_cells,13837
+crp_top,timed_endpoints,14793
+crp_top,wire_length_um,645851
