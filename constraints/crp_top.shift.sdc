@@ -67,11 +67,10 @@ set_output_delay {*}$register_outside -min 0 $register_outputs
 # asynchronous resets
 set_input_delay {*}$outside 0 [get_ports rst_n]
 set_input_delay {*}$register_outside 0 [get_ports reg_rst_n]
-# rst_n and reg_rst_n are asynchronous. In shift mode scan_mode bypasses the
-# reset synchronizers, so the pins reach registers and ret_link_up through
-# the bypass. The tester holds them steady through the shift, so one shift
-# period bounds them, and they have no hold check.
-set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+# rst_n and reg_rst_n are asynchronous and reach only reset synchronizers
+# and their bypass, so their wires are bounded by one core period and have
+# no hold check.
+set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
 # crossings between clk and reg_clk

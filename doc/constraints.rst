@@ -125,17 +125,14 @@ Exception                                               Files     Reason
 ``scan_en`` and ``scan_mode`` at 0                      func      The test ports are low in functional mode.
 ``scan_en`` and ``scan_mode`` at 1                      shift     Chains shift, gates are open, resets are bypassed.
 10% cell derate on ``fakeregfile_128x64``               partition The register file has only a typical view.
-909 ps, no hold check, from ``rst_n`` and ``reg_rst_n`` top func  Asynchronous resets that reach only synchronizers.
-10 ns, no hold check, from ``rst_n`` and ``reg_rst_n``  top shift The resets reach registers and ``ret_link_up``
-                                                                  through the synchronizers' bypass, and the tester
-                                                                  holds them through the shift.
+909 ps, no hold check, from ``rst_n`` and ``reg_rst_n`` top       Asynchronous resets that reach only synchronizers.
 909 ps, no hold check, between ``clk`` and ``reg_clk``  top       Asynchronous clocks. Request and acknowledge cross
                                                                   through synchronizers, and address and data are
                                                                   held while they are high.
 ======================================================= ========= ==================================================
 
 The maximum delays are one core period, the specification's longest bound,
-or in shift mode one shift period, and ignore clock latency. Clock groups and full false paths are not used,
+and ignore clock latency. Clock groups and full false paths are not used,
 because they would remove the bound. The partition has no exception on its
 ports: its reset is synchronous.
 

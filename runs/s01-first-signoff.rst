@@ -125,8 +125,11 @@ Fixes that followed
 - ``flow/scan.py`` reads ``BUFx16f`` as a buffer, so stitching removes the
   replaced hop's buffers. The top's global placement of ``t03`` then stitches
   with no undriven net and no net without a load.
-- The top's shift-mode SDC bounds ``rst_n`` and ``reg_rst_n`` by one shift
-  period, since the tester holds them through the shift.
+- A shift-mode bound of one shift period on ``rst_n`` and ``reg_rst_n`` was
+  tried and taken back, since the locked limits bound every maximum delay by
+  909 ps in every mode (``signoff run --early`` failed it). The reset bypass
+  to ``ret_link_up`` must meet 909 ps in shift mode, so the flow has to time
+  that path.
 - The partition lists ``scan_mode`` and ``slice_header[4:2]`` as unread, with
   the interface specification's reason.
 - The bench switches the design's assertions on once the link is up, so that a
