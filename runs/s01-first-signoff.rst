@@ -117,6 +117,12 @@ scan shift, top                        pass     9 chains of 79 to 4,969 flops, t
                                                 eight partitions
 four-state reset, netlists             fail     ``ret<M>_last`` unknown in every sampled cycle,
                                                 from the top's out-of-date netlist
+clock balance, partition               pass     insertion 206.4, 217.1 and 238.1 ps (least,
+                                                mean, most) at SS with 31.7 ps of skew,
+                                                126.9 ps mean at FF with 25.7 ps
+clock balance, top                     fail     stopped: 12 pins without parasitics, the
+                                                dead buffers that stitching left
+flat timing, both modes at SS and FF   fail     stopped for the same 12 pins
 ====================================== ======== ==================================================
 
 Fixes that followed
