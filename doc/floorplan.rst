@@ -178,8 +178,10 @@ and clock, so soft blockages keep logic out of them.
 
 The core is seven pitches plus one partition wide and one partition plus a
 60 um strip high. Its west margin is 1.296 um (3 x 0.432 um) and its south
-margin 1.08 um. With the partition of the first synthesis this gives the
-figures below, near the plan's 590 x 200 um and its ratio of 3 to 1. The
+margin 1.08 um. With the partition of the first synthesis (header queue
+depth 24) this gives the figures below, near the plan's 590 x 200 um and its
+ratio of 3 to 1. The depth-28 partition of 63.18 x 127.98 um gives a die of
+579.85 x 190.35 um with the same 10.21 um channels (run ``t01``). The
 floorplan check holds the die between 2.8:1 and 3.2:1.
 
 =========================================== ==================
