@@ -5,7 +5,7 @@ Run t04: detailed route and final of the top, without the ECO stage
 and ``flow/final.tcl`` filled and extracted it. The ECO stage was not run on
 the top, so the routed database went to the final stage as it was and carries
 the misses that the ECO stage exists to repair. The final report was made with
-the depth-24 partition's views; the sign-off run below reads the depth-28
+the depth-24 partition's views; the sign-off run ``s01`` reads the depth-28
 views of ``p06``.
 
 ::
