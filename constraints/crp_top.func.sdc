@@ -59,8 +59,10 @@ set_output_delay {*}$register_outside -max 2250 $register_outputs
 set_output_delay {*}$register_outside -min 0 $register_outputs
 
 # asynchronous resets
-set_input_delay {*}$outside 0 [get_ports rst_n]
-set_input_delay {*}$register_outside 0 [get_ports reg_rst_n]
+# An asynchronous reset has no budget at the registers' mean arrival, so its
+# delay counts from the ideal clock edge.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock reg_clk 0 [get_ports reg_rst_n]
 # rst_n and reg_rst_n are asynchronous and reach only reset synchronizers, so
 # their wires are bounded by one core period and have no hold check.
 set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]

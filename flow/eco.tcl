@@ -15,7 +15,9 @@ set setup [expr {[sta::worst_slack_scene $setup_corner max] * 1e12}]
 set hold [expr {min([sta::worst_slack_scene $hold_corner min], [sta::worst_slack_scene $setup_corner min]) * 1e12}]
 set design_rules [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts [format "eco: setup %.1f ps, hold %.1f ps, %d design rule misses" $setup $hold $design_rules]
-if {$setup >= $eco_setup_margin && $hold >= $eco_hold_margin && $design_rules == 0} {
+# A routed database that meets sign-off's bars is kept as it is. The margins
+# apply only to the repair.
+if {$setup >= 0 && $hold >= 0 && $design_rules == 0} {
   puts "eco: nothing to repair"
   file copy -force $build/5_route.odb $build/5_eco.odb
   exit
@@ -125,7 +127,7 @@ set_thread_count $route_threads
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {
-    detailed_route -output_drc $build/reports/5_eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+    detailed_route -output_drc $build/reports/5_eco_drc.rpt -droute_end_iter $eco_route_end_iteration -verbose 1
   } message]
   set output [utl::teeStringEnd]
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
@@ -133,7 +135,9 @@ for {set attempt 1} {1} {incr attempt} {
     break
   }
   if {![llength $pins] || $attempt >= $eco_route_attempts} {
-    error $message
+    puts "eco: the route stopped on attempt $attempt, the routed database is kept"
+    file copy -force $build/5_route.odb $build/5_eco.odb
+    exit
   }
   foreach {line pin} $pins {
     set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
@@ -145,6 +149,19 @@ for {set attempt 1} {1} {incr attempt} {
     }
     puts "eco: $pin has no access point, the wires of its cell are removed"
   }
+}
+
+# A route that ends with violations is not written. The stage then keeps the
+# routed database with the misses that sign-off will report.
+set counts [regexp -all -inline {Number of violations = (\d+)} $output]
+if {![llength $counts]} {
+  error "eco: the router reported no violation count"
+}
+set violations [lindex $counts end]
+if {$violations > 0} {
+  puts "eco: $violations violations left after routing, the routed database is kept"
+  file copy -force $build/5_route.odb $build/5_eco.odb
+  exit
 }
 check_antennas -report_file $build/reports/5_eco_antennas.rpt
 write_db $build/5_eco.odb

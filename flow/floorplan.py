@@ -155,11 +155,12 @@ def place_partitions(core):
     if len(partitions) != int(settings.number("partitions")):
         raise SystemExit(f"{len(partitions)} partitions found")
     pitch = partition_pitch(partitions[0].getMaster())
+    lift = to_dbu(settings.number("partition_lift"))
     placed = []
     for index, inst in enumerate(partitions):
         inst.setPlacementStatus("PLACED")
         inst.setOrient("R0")
-        inst.setLocation(core.xMin() + index * pitch, core.yMin())
+        inst.setLocation(core.xMin() + index * pitch, core.yMin() + lift)
         inst.setPlacementStatus("FIRM")
         placed.append(("south", inst))
     return placed
@@ -180,7 +181,8 @@ def top_core_size():
     count = int(settings.number("partitions"))
     width = micron((count - 1) * partition_pitch(master) + master.getWidth())
     width = math.ceil(width / site_width) * site_width
-    height = math.ceil((micron(master.getHeight()) + settings.number("strip_height")) / row_height) * row_height
+    height = micron(master.getHeight()) + settings.number("partition_lift") + settings.number("strip_height")
+    height = math.ceil(height / row_height) * row_height
     return width, height
 
 

@@ -40,18 +40,22 @@ if {$step eq "global"} {
 }
 
 # port buffers and repair
-# Slice ports of the top drop straight onto a partition pin, behind which the
-# partition has its own port buffer, so their nets are left as they are.
-foreach bterm [[ord::get_db_block] getBTerms] {
-  set net [$bterm getNet]
-  if {$net ne "NULL" && [string match $direct_ports [$bterm getName]]} {
-    $net setDoNotTouch 1
-  }
-}
 buffer_ports
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+
+# high-fanout nets
+# Timing-driven placement leaves a few buffers that drive a hundred loads and
+# more across the block. Their estimated slew passes, but one such net of 174
+# loads reached 474 ps at FF against 320 ps once routed. A fanout cap of the
+# flow's own, not the SDC's, gives them buffer trees after the timing repair,
+# and the paths through them are then repaired to a margin.
+if {[info exists max_fanout]} {
+  set_max_fanout $max_fanout [current_design]
+  repair_design
+  repair_timing -setup -setup_margin $fanout_setup_margin
+}
 
 # legalization
 detailed_placement

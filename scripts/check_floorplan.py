@@ -34,6 +34,7 @@ TARGETS = {
         "chains": 9,
         "partitions": 8,
         "channel_max": 12.0,
+        "partition_lift": 2.16,
         "outline_ratio": (2.8, 3.2),
         "reserved_layer": "M7",
         "reserved_share": 1 / 3,
@@ -51,6 +52,22 @@ target = TARGETS[level]
 build = Path("build") / level
 
 misses = []
+
+
+def port_behind(iterm):
+    # the port that a partition pin reaches, and the single buffer between them
+    net = iterm.getNet()
+    if net.getBTerms():
+        return net.getBTerms()[0], None
+    others = [other for other in net.getITerms() if other.getInst() != iterm.getInst()]
+    if len(others) != 1 or not others[0].getInst().getMaster().getName().startswith("BUF"):
+        return None, None
+    buffer = others[0].getInst()
+    for pin in buffer.getITerms():
+        far = pin.getNet()
+        if pin.getSigType() == "SIGNAL" and far is not None and far != net and far.getBTerms():
+            return far.getBTerms()[0], buffer
+    return None, None
 
 
 def check(condition, message):
@@ -241,20 +258,28 @@ if level == "crp_top":
     check(len(partitions) == target["partitions"], f"{len(partitions)} partitions")
     names = [inst.getName() for inst in partitions]
     check(names == [f"u_part{index}" for index in range(len(partitions))], "partitions in slice order from west to east")
-    check(all(inst.getBBox().yMin() == core.yMin() for inst in partitions), "partitions flush with the core's south edge")
+    lift = target["partition_lift"]
+    check(all(abs(micron(inst.getBBox().yMin() - core.yMin()) - lift) < 1e-6 for inst in partitions),
+          f"partitions {lift} um above the core's south edge, over the slice ports' buffer rows")
     check(all(inst.getOrient() == "R0" for inst in partitions), "partitions in R0")
     channels = [micron(right.getBBox().xMin() - left.getBBox().xMax()) for left, right in zip(partitions, partitions[1:])]
     check(all(0 < width <= target["channel_max"] for width in channels),
           f"channels {', '.join(f'{width:.2f}' for width in channels)} um, at most {target['channel_max']}")
-    offset = []
+    offset, unbuffered, slice_pins = [], [], 0
     for inst in partitions:
         for iterm in inst.getITerms():
             net = iterm.getNet()
-            if not iterm.getMTerm().getName().startswith("slice_") or net is None or not net.getBTerms():
+            if not iterm.getMTerm().getName().startswith("slice_") or net is None:
                 continue
-            pin, port = iterm.getBBox(), net.getBTerms()[0].getBBox()
-            if pin.xMin() + pin.xMax() != port.xMin() + port.xMax():
-                offset.append(scan.port_name(net.getBTerms()[0]))
+            slice_pins += 1
+            port, buffer = port_behind(iterm)
+            if port is None or buffer is None:
+                unbuffered.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
+            if port is not None and iterm.getBBox().xMin() + iterm.getBBox().xMax() != port.getBBox().xMin() + port.getBBox().xMax():
+                offset.append(scan.port_name(port))
+    check(slice_pins > 0 and not unbuffered,
+          f"a buffer of the top between each of {slice_pins} slice pins and its port"
+          + (f": {len(unbuffered)} without, {', '.join(unbuffered[:4])}" if unbuffered else ""))
     check(not offset, "slice ports straight below their partition pins" + (f": {', '.join(offset[:4])}" if offset else ""))
     layer = block.getTech().findLayer(target["reserved_layer"])
     stripes = [obstruction.getBBox() for obstruction in block.getObstructions()

@@ -76,7 +76,6 @@ set macro_grids {{fakeregfile_128x64 M4 M5}}
 
 # placement
 set free_ports {scan_en scan_mode}
-set direct_ports {}
 set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/crp_partition.func.sdc"}]
 set min_routing_layer M2
 set max_routing_layer M6
@@ -85,6 +84,9 @@ set clock_wire_layer M5
 set routing_adjustment 0.25
 set place_density 0.62
 set setup_margin 0.0
+# Lower caps, or a cap ahead of the timing repair, cost tens of picoseconds.
+set max_fanout 96
+set fanout_setup_margin 50
 set image_groups {u_slice_in.* u_pattern.* u_encoder.* u_staging.* u_header_queue.* u_packer.*}
 
 # scan

@@ -30,7 +30,7 @@ set hold_buffer_percent 40
 # keeps half its capacity for pin access.
 set routing_adjustments {M2 0.5 M3 0.3 M4 0.25 M5 0.2 M6 0.2}
 set congestion_iterations 100
-set route_setup_margin 5
+set route_setup_margin 15
 
 # detailed route
 set route_threads 8
@@ -41,6 +41,8 @@ set eco_setup_margin 0
 set eco_hold_margin 5
 set eco_neighbour_reach 1.0
 set eco_route_attempts 3
+# a router still stuck after this many passes will not converge
+set eco_route_end_iteration 24
 
 # final
 # Each gap is filled in the flavour of its neighbours, whose implant it continues.

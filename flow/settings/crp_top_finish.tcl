@@ -56,6 +56,8 @@ set eco_setup_margin 0
 set eco_hold_margin 5
 set eco_neighbour_reach 1.0
 set eco_route_attempts 3
+# a router still stuck after this many passes will not converge
+set eco_route_end_iteration 24
 
 # final
 # Each gap is filled in the flavour of its neighbours, whose implant it continues.
