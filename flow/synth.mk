@@ -9,7 +9,7 @@ $(KIT_DIR)/derived: scripts/cell_list.py
 	$(PYTHON) scripts/cell_list.py derive --out $(KIT_DIR)
 	touch $@
 
-$(KIT_DIR)/approved.txt: $(KIT_DIR)/derived ;
+$(KIT_DIR)/approved.txt $(KIT_DIR)/dont_use.txt: $(KIT_DIR)/derived ;
 
 .PHONY: kit
 kit: $(KIT_DIR)/approved.txt
