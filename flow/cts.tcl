@@ -211,8 +211,8 @@ foreach {pattern buffers} $late_clock_pins {
 # A partition's registers are clocked later than its clock pin by the
 # partition's mean insertion delay, read from its own clock tree report. A
 # pin is late by its arrival less the top's mean arrival less that delay. The
-# slice ports reach the partitions without a buffer of the top, so the pins
-# are balanced at the hold corner, where no partition may be late. At the
+# slice ports reach the partitions through a single buffer of the top, so the
+# pins are balanced at the hold corner, where no partition may be late. At the
 # setup corner the partitions then run early by the little that the wire-bound
 # tree of the partitions and the buffer-bound tree of the flops scale apart.
 # The flops' tree is delayed at its root until no pin is late, and each pin
