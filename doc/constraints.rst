@@ -73,9 +73,9 @@ Ports                                            Input    Output   Outside
 ================================================ ======== ======== ========
 
 The slice ports keep the top's 360 ps and add 20 ps for the top's wire from
-its pin to the partition's pin. The partition stands flush with the south
-edge with its slice pins under the top's, in the same bit order, so this
-wire is a short stub and a port buffer.
+its pin to the partition's pin. The partition's slice pins stand straight
+above the top's, in the same bit order, so this wire is a short stub through
+one port buffer of the top.
 
 Every other partition port is registered inside the partition, so the
 partition needs only a clock-to-output or a pin-to-register path, while the
@@ -132,7 +132,11 @@ Exception                                               Files     Reason
 ======================================================= ========= ==================================================
 
 The maximum delays are one core period, the specification's longest bound,
-and ignore clock latency. Clock groups and full false paths are not used,
+and ignore clock latency. The reset inputs' delays count from the ideal clock
+edge, since an asynchronous input has no budget at the registers' mean
+arrival. In shift mode the bypassed synchronizers join ``rst_n`` to
+``ret_link_up`` in one path, which the bound covers together with the
+output's 455 ps. Clock groups and full false paths are not used,
 because they would remove the bound. The partition has no exception on its
 ports: its reset is synchronous.
 

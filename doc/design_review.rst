@@ -1,8 +1,8 @@
 Design review
 =============
 
-Each case below was worked by hand through the plan by reviewers who had no
-part in it and were given only the requirements and the plan.
+Each case below was worked through the plan from the requirements and the
+plan alone.
 
 .. list-table::
    :header-rows: 1
@@ -171,8 +171,20 @@ part in it and were given only the requirements and the plan.
        through the top's flops from east to west, so they start and end on the
        west edge and no hop crosses the die.
      - Top timing from the clock tree on, scan shift simulation of the top
+   * - R13
+     - The slice ports dropped straight onto the partitions' pins with no
+       buffer of the top. Sign-off's electrical check wants a buffer at every
+       port that switches and failed on 2,576 ports, and 162 of them missed
+       hold at FF by up to 7.8 ps, since the top held their nets untouched
+       (run ``s01``).
+     - medium
+     - The partitions stand 2.16 um, eight rows, above the core's south edge.
+       The lowest four rows hold one buffer for each slice port, straight
+       below its partition pin, and the other four are the partitions' halo.
+     - Floorplan check of the top, sign-off's electrical and slack checks of
+       the top
 
 Rows S1 to S5 come from a second review of the revised lock and credit
 protocol, made in the same way, and row R11 is a case that the first review
 left to the protocol model. Row R12 was found at the top's first global
-route.
+route, and row R13 at its first sign-off.

@@ -167,8 +167,12 @@ Top
 Partitions
 ~~~~~~~~~~
 
-The eight partitions stand in one row, flush with the south edge of the core,
-in slice order from west to east. Each partition's slice is found from the
+The eight partitions stand in one row, 2.16 um above the south edge of the
+core, in slice order from west to east. The eight rows below them hold one
+buffer for each slice port in the lowest four, and the partitions' halo in the
+other four (review case R13). The lift is the least common multiple of a row
+pair and the M4 pitch, so the rows keep their orientation and the partitions'
+west and east pins stay on the top's tracks. Each partition's slice is found from the
 top port that drives its ``slice_valid`` pin. Partition origins lie on a grid
 of 0.432 um, the least common multiple of the site and the M5 pitch, so the
 partition pins fall on the top's tracks. The pitch is the partition width plus
@@ -176,23 +180,21 @@ partition pins fall on the top's tracks. The pitch is the partition width plus
 within the specification's 12 um. The channels carry only scan hops, power
 and clock, so soft blockages keep logic out of them.
 
-The core is seven pitches plus one partition wide and one partition plus a
-60 um strip high. Its west margin is 1.296 um (3 x 0.432 um) and its south
-margin 1.08 um. With the partition of the first synthesis (header queue
-depth 24) this gives the figures below, near the plan's 590 x 200 um and its
-ratio of 3 to 1. The depth-28 partition of 63.18 x 127.98 um gives a die of
-579.85 x 190.35 um with the same 10.21 um channels (run ``t01``). The
-floorplan check holds the die between 2.8:1 and 3.2:1.
+The core is seven pitches plus one partition wide and one partition, the
+lift and a 60 um strip high. Its west margin is 1.296 um (3 x 0.432 um) and its
+south margin 1.08 um. With the depth-28 partition this gives the figures
+below (run ``t05``), near the plan's 590 x 200 um and its ratio of 3 to 1.
+The floorplan check holds the die between 2.8:1 and 3.2:1.
 
 =========================================== ==================
 Item                                        Value
 =========================================== ==================
-partition                                   62.370 x 126.360 um
-partition pitch                             72.576 um
-channels                                    10.21 um
-core                                        570.456 x 186.570 um
-die                                         573.048 x 188.730 um
-top cells (13,845 synthesized)              1,890 um2, 5% of the free core
+partition                                   63.180 x 127.980 um
+partition pitch                             73.440 um
+channels                                    10.26 um
+partition origin above the die's south edge 3.240 um
+core                                        577.260 x 190.350 um
+die                                         579.852 x 192.510 um
 =========================================== ==================
 
 The strip holds the top's logic. The plan sets its height from the crossbar,
@@ -209,7 +211,8 @@ Edge           Layer  Ports                                                 Plac
 ============== ====== ===================================================== =========================
 south          M5     ``slice<N>_*``                                        straight below the pin of
                                                                             partition N that they
-                                                                            drive, in its bit order
+                                                                            reach through one buffer,
+                                                                            in its bit order
 north          M5     ``ret0_*``, ``ret1_*``, ``clk``, ``ret_link_up``,     30 to 70% of the edge,
                       ``ret2_*``, ``ret3_*``, each port's group in the      grouped by port
                       order valid, last, src, slots, flit, credit

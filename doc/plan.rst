@@ -260,8 +260,10 @@ Die and strip
 ~~~~~~~~~~~~~
 
 The eight partitions stand in one row along the south edge of the core, in
-slice order from west to east and flush with the edge, so each slice port drops
-straight onto its partition's pins in the same bit order. The row is
+slice order from west to east and 2.16 um above the edge. Each slice port lies
+straight below its partition's pin, in the same bit order, and drives it
+through one buffer of the top in the rows beneath the partitions (review case
+R13). The row is
 8 x 64 + 7 x 10 = 582 um wide with 10 um channels, which carry only the scan
 hops, power and clock and stay within the 12 um allowed for plain channels.
 The partition pitch is rounded up to the 0.432 um grid common to the sites and
