@@ -178,9 +178,9 @@ plan alone.
        hold at FF by up to 7.8 ps, since the top held their nets untouched
        (run ``s01``).
      - medium
-     - The partitions stand 2.16 um, eight rows, above the core's south edge.
-       The lowest four rows hold one buffer for each slice port, straight
-       below its partition pin, and the other four are the partitions' halo.
+     - The partitions stand 4.32 um, sixteen rows, above the core's south
+       edge. The lowest eight rows hold one buffer for each slice port, below
+       its partition pin, and the other eight are the partitions' halo.
      - Floorplan check of the top, sign-off's electrical and slack checks of
        the top
 

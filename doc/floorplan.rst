@@ -167,12 +167,13 @@ Top
 Partitions
 ~~~~~~~~~~
 
-The eight partitions stand in one row, 2.16 um above the south edge of the
-core, in slice order from west to east. The eight rows below them hold one
-buffer for each slice port in the lowest four, and the partitions' halo in the
-other four (review case R13). The lift is the least common multiple of a row
-pair and the M4 pitch, so the rows keep their orientation and the partitions'
-west and east pins stay on the top's tracks. Each partition's slice is found from the
+The eight partitions stand in one row, 4.32 um above the south edge of the
+core, in slice order from west to east. Of the sixteen rows below them, the
+lowest eight hold one buffer for each slice port (review case R13). The other
+eight stay empty, because ``tapcell`` cuts the rows within 2 um of a macro
+whatever halo ``cut_rows`` was given. The lift is a multiple of the row pair
+and the M4 pitch, so the rows keep their orientation and the partitions' west
+and east pins stay on the top's tracks. Each partition's slice is found from the
 top port that drives its ``slice_valid`` pin. Partition origins lie on a grid
 of 0.432 um, the least common multiple of the site and the M5 pitch, so the
 partition pins fall on the top's tracks. The pitch is the partition width plus
@@ -192,9 +193,9 @@ Item                                        Value
 partition                                   63.180 x 127.980 um
 partition pitch                             73.440 um
 channels                                    10.26 um
-partition origin above the die's south edge 3.240 um
-core                                        577.260 x 190.350 um
-die                                         579.852 x 192.510 um
+partition origin above the die's south edge 5.400 um
+core                                        577.260 x 192.510 um
+die                                         579.852 x 194.670 um
 =========================================== ==================
 
 The strip holds the top's logic. The plan sets its height from the crossbar,

@@ -260,7 +260,7 @@ Die and strip
 ~~~~~~~~~~~~~
 
 The eight partitions stand in one row along the south edge of the core, in
-slice order from west to east and 2.16 um above the edge. Each slice port lies
+slice order from west to east and 4.32 um above the edge. Each slice port lies
 straight below its partition's pin, in the same bit order, and drives it
 through one buffer of the top in the rows beneath the partitions (review case
 R13). The row is
@@ -269,7 +269,7 @@ hops, power and clock and stay within the 12 um allowed for plain channels.
 The partition pitch is rounded up to the 0.432 um grid common to the sites and
 the M5 tracks, so the partitions' pins fall on the top's tracks. A strip of
 60 um across the full width above the row holds the top's logic, so the core is
-132 + 60 = 192 um high. With its margins the die is about 590 x 200 um, a
+132 + 4 + 60 = 196 um high. With its margins the die is about 590 x 200 um, a
 rectangle of about 3:1.
 
 The crossbar, arbiters, credit units and return registers sit at the centre of

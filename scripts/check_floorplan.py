@@ -34,7 +34,7 @@ TARGETS = {
         "chains": 9,
         "partitions": 8,
         "channel_max": 12.0,
-        "partition_lift": 2.16,
+        "partition_lift": 4.32,
         "outline_ratio": (2.8, 3.2),
         "reserved_layer": "M7",
         "reserved_share": 1 / 3,

@@ -14,7 +14,7 @@ set site asap7sc7p5t
 
 # M2 repeats seven tracks in every pair of rows, where the cell pins are. The
 # M4 tracks are offset by half a pitch from the partition's, since the
-# partitions stand 3.24 um (67.5 pitches) above the die's south edge, so that
+# partitions stand 5.40 um (112.5 pitches) above the die's south edge, so that
 # their west and east pins lie on the top's tracks.
 set tracks {
   {M1 0.009 0.036 0.009 0.036}
@@ -41,10 +41,11 @@ set slice_pin slice_valid
 set channel_width 10.0
 set partition_grid 0.432
 set strip_height 60.0
-# The partitions stand eight rows above the core's south edge. The lowest four
-# rows hold the slice ports' buffers and the rest is the partitions' halo. The
+# The partitions stand 16 rows above the core's south edge, and the lowest
+# eight rows hold the slice ports' buffers. tapcell cuts the rows within 2 um of
+# a macro whatever halo cut_rows was given, so the other eight stay empty. The
 # lift is a multiple of the row pair and the M4 pitch.
-set partition_lift 2.16
+set partition_lift 4.32
 set macro_halo 1.08
 set row_min_length 5.0
 set tap_master TAPCELL_ASAP7_75t_R
