@@ -23,12 +23,17 @@ set partition_spine_height 3.0
 set partition_spine_segment 40.0
 set partition_clock_tolerance 10
 set partition_delay_buffer BUFx4_ASAP7_75t_L
-# The credit counters and the capture gates sit at the centre of the strip and
-# take the partitions' flit valid and port across half the die, while what
-# they launch is local, so they are clocked two buffers late.
+# The arbiters, the credit counters, the capture gates and the return valid
+# and last flops sit at the centre of the strip and take the partitions'
+# requests, flit valid and port across half the die, while what they launch is
+# local, so they are clocked two buffers late. The return flops then stand
+# together near the mean arrival, as the port skew limit asks.
 set late_clock_pins {
+  g_port*.u_arbiter.*_reg/CLK 2
   g_port*.u_credit.*_reg/CLK 2
   u_xbar.g_port*.u_capture_gate.u_icg/CLK 2
+  u_xbar.ret_valid*_reg/CLK 2
+  u_xbar.ret_last*_reg/CLK 2
 }
 set late_clock_buffer BUFx4_ASAP7_75t_L
 
