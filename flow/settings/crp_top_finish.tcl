@@ -35,7 +35,7 @@ set late_clock_pins {
   u_xbar.ret_valid*_reg/CLK 2
   u_xbar.ret_last*_reg/CLK 2
 }
-set late_clock_buffer BUFx4_ASAP7_75t_L
+set late_clock_buffer BUFx12_ASAP7_75t_L
 
 # timing repair
 # Scan mode stays at 0, because its reset bypass would join rst_n to
