@@ -12,11 +12,15 @@ finish_inputs = flow/finish.tcl flow/settings/%.tcl flow/settings/%_finish.tcl c
   build/%/6_final.def build/%/6_final.v build/%/6_final.spef build/%/6_final.gds
 
 # clock tree and its timing repair
+# Each stage has one target, and the other files that its run writes depend
+# on it with an empty recipe. Grouped targets were remade for unknown reasons
+# after an interrupted make, which redid a partition's detailed route.
 build/%/4_cts.deps: build/%/3_place.odb flow/cts.tcl $(finish_inputs) FORCE
 	$(content_stamp)
-build/%/4_cts.odb build/%/reports/4_cts_clock.rpt &: build/%/4_cts.deps
+build/%/4_cts.odb: build/%/4_cts.deps
 	mkdir -p build/$*/logs
 	$(finish_run) $(OPENROAD) -no_splash -exit flow/cts.tcl $(finish_log)
+build/%/reports/4_cts_clock.rpt: build/%/4_cts.odb ;
 
 # the top clocks the partitions early by their own insertion delay, and is
 # timed with their views from the clock tree on
@@ -32,8 +36,9 @@ build/%/5_1_grt.odb: build/%/5_1_grt.deps
 # detailed route
 build/%/5_route.deps: build/%/5_1_grt.odb flow/route.tcl $(finish_inputs) FORCE
 	$(content_stamp)
-build/%/5_route.odb build/%/5_route.spef &: build/%/5_route.deps
+build/%/5_route.odb: build/%/5_route.deps
 	$(finish_run) ROUTE_STEP=detailed $(OPENROAD) -no_splash -exit flow/route.tcl $(finish_log)
+build/%/5_route.spef: build/%/5_route.odb ;
 
 # repair of the last misses on extracted parasitics
 build/%/5_eco.deps: build/%/5_route.odb build/%/5_route.spef flow/eco.tcl $(finish_inputs) FORCE
@@ -44,8 +49,9 @@ build/%/5_eco.odb: build/%/5_eco.deps
 # fillers, netlists and parasitics
 build/%/6_final.deps: build/%/5_eco.odb flow/final.tcl $(finish_inputs) FORCE
 	$(content_stamp)
-build/%/6_final.odb build/%/6_final.def build/%/6_final.v build/%/6_final.spef &: build/%/6_final.deps
+build/%/6_final.odb: build/%/6_final.deps
 	$(finish_run) $(OPENROAD) -no_splash -exit flow/final.tcl $(finish_log)
+build/%/6_final.def build/%/6_final.v build/%/6_final.spef: build/%/6_final.odb ;
 
 # layout
 stream_lefs = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(sort $(wildcard $(KIT_DIR)/lef/asap7sc7p5t_28_*_1x.lef)) \

@@ -37,16 +37,18 @@ build/%/3_1_global.deps: build/%/2_pdn.odb flow/place.tcl flow/settings/%.tcl co
 	$(content_stamp)
 
 # scan chains by location
-build/%/3_2_scan.odb build/%/scan_chains.txt &: build/%/3_2_scan.deps
+build/%/3_2_scan.odb: build/%/3_2_scan.deps
 	$(pnr_run) $(OPENROAD) -python -exit flow/scan.py stitch build/$*/3_1_global.odb build/$*/3_2_scan.odb \
 	  build/$*/scan_chains.txt $(pnr_log)
+build/%/scan_chains.txt: build/%/3_2_scan.odb ;
 
 build/%/3_2_scan.deps: build/%/3_1_global.odb flow/scan.py flow/settings/%.tcl FORCE
 	$(content_stamp)
 
 # repair and legalization
-build/%/3_place.odb build/%/3_place.def &: build/%/3_place.deps
+build/%/3_place.odb: build/%/3_place.deps
 	$(pnr_run) PLACE_STEP=final $(OPENROAD) -no_splash -exit flow/place.tcl $(pnr_log)
+build/%/3_place.def: build/%/3_place.odb ;
 
 build/%/3_place.deps: build/%/3_2_scan.odb flow/place.tcl flow/settings/%.tcl constraints/%.func.sdc FORCE
 	$(content_stamp)
