@@ -17,6 +17,11 @@ set design_rules [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_
 puts [format "eco: setup %.1f ps, hold %.1f ps, %d design rule misses" $setup $hold $design_rules]
 # A routed database that meets sign-off's bars is kept as it is. The margins
 # apply only to the repair.
+if {[info exists ::env(ECO)] && !$::env(ECO)} {
+  puts "eco: switched off, the routed database is kept"
+  file copy -force $build/5_route.odb $build/5_eco.odb
+  exit
+}
 if {$setup >= 0 && $hold >= 0 && $design_rules == 0} {
   puts "eco: nothing to repair"
   file copy -force $build/5_route.odb $build/5_eco.odb

@@ -3,7 +3,9 @@ KLAYOUT ?= klayout
 # for sign-off, from its final database and parasitics (final).
 PARTITION_VIEWS ?= place
 
-finish_run = LEVEL=$* BUILD_DIR=build/$* KIT_DIR=$(KIT_DIR) THREADS=$(PNR_THREADS) FLOW_HOME=$(FLOW_HOME)
+# ECO=0 passes the routed database through the ECO stage unchanged.
+ECO ?= 1
+finish_run = LEVEL=$* BUILD_DIR=build/$* KIT_DIR=$(KIT_DIR) THREADS=$(PNR_THREADS) FLOW_HOME=$(FLOW_HOME) ECO=$(ECO)
 finish_log = > build/$*/logs/$(notdir $@).log 2>&1 || { tail -n 30 build/$*/logs/$(notdir $@).log; exit 1; }
 finish_inputs = flow/finish.tcl flow/settings/%.tcl flow/settings/%_finish.tcl constraints/%.func.sdc
 
@@ -42,7 +44,8 @@ build/%/5_route.spef: build/%/5_route.odb ;
 
 # repair of the last misses on extracted parasitics
 build/%/5_eco.deps: build/%/5_route.odb build/%/5_route.spef flow/eco.tcl $(finish_inputs) FORCE
-	$(content_stamp)
+	@mkdir -p $(@D); { md5sum $(filter-out FORCE,$^); echo "ECO=$(ECO)"; } > $@.new; \
+	  cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
 build/%/5_eco.odb: build/%/5_eco.deps
 	$(finish_run) $(OPENROAD) -no_splash -exit flow/eco.tcl $(finish_log)
 
