@@ -10,21 +10,32 @@ read_constraints
 read_parasitics $build/5_route.spef
 report_stage 5_eco_before
 
+# The routed database stands in for the stage's result. A copy keeps its
+# source's date, which make would read as older than the stage's stamp.
+proc keep_routed {} {
+  global build
+  file copy -force $build/5_route.odb $build/5_eco.odb
+  file mtime $build/5_eco.odb [clock seconds]
+}
+
 # misses left by the route
 set setup [expr {[sta::worst_slack_scene $setup_corner max] * 1e12}]
 set hold [expr {min([sta::worst_slack_scene $hold_corner min], [sta::worst_slack_scene $setup_corner min]) * 1e12}]
 set design_rules [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts [format "eco: setup %.1f ps, hold %.1f ps, %d design rule misses" $setup $hold $design_rules]
-# A routed database that meets sign-off's bars is kept as it is. The margins
-# apply only to the repair.
+
+# switch
 if {[info exists ::env(ECO)] && !$::env(ECO)} {
   puts "eco: switched off, the routed database is kept"
-  file copy -force $build/5_route.odb $build/5_eco.odb
+  keep_routed
   exit
 }
+
+# A routed database that meets sign-off's bars is kept as it is. The margins
+# apply only to the repair.
 if {$setup >= 0 && $hold >= 0 && $design_rules == 0} {
   puts "eco: nothing to repair"
-  file copy -force $build/5_route.odb $build/5_eco.odb
+  keep_routed
   exit
 }
 
@@ -141,7 +152,7 @@ for {set attempt 1} {1} {incr attempt} {
   }
   if {![llength $pins] || $attempt >= $eco_route_attempts} {
     puts "eco: the route stopped on attempt $attempt, the routed database is kept"
-    file copy -force $build/5_route.odb $build/5_eco.odb
+    keep_routed
     exit
   }
   foreach {line pin} $pins {
@@ -165,7 +176,7 @@ if {![llength $counts]} {
 set violations [lindex $counts end]
 if {$violations > 0} {
   puts "eco: $violations violations left after routing, the routed database is kept"
-  file copy -force $build/5_route.odb $build/5_eco.odb
+  keep_routed
   exit
 }
 check_antennas -report_file $build/reports/5_eco_antennas.rpt
