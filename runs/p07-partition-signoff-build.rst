@@ -1,0 +1,68 @@
+Run p07: the partition in the first whole make signoff
+======================================================
+
+``make signoff THREADS=8 PNR_THREADS=8 SIGNOFF_FLAGS=--record ECO=0`` built
+the partition from an empty build folder on 8 threads. The first invocation
+started at commit ``35a950f``. It was stopped twice and started again, and
+each restart kept every stage whose inputs were unchanged. The route of the
+first invocation stands. Its sign-off is run ``s02``.
+
+::
+
+    [INFO RSZ-0035] Found 6 fanout violations.
+    [INFO RSZ-0038] Inserted 6 buffers in 6 nets.
+    worst slack max 60.0
+    4_cts: setup WNS 8.0 ps TNS 0.0 ps at SS, hold 2.0 ps at FF and 17.2 ps at SS, 0 design rule misses
+    5_1_grt: setup WNS 18.9 ps TNS 0.0 ps at SS, hold 10.0 ps at FF and 25.3 ps at SS, 0 design rule misses
+    [INFO DRT-0199]   Number of violations = 8242.   (first pass)
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 10:13:11, elapsed time = 01:25:35
+    5_eco_before: setup WNS -22.4 ps TNS -123.9 ps at SS, hold 4.7 ps at FF and 17.2 ps at SS, 108 design rule misses
+    6_final: setup WNS -22.4 ps TNS -123.9 ps at SS, hold 4.7 ps at FF and 17.2 ps at SS, 108 design rule misses
+
+The fanout cap of 96 after the placement repair gave six nets their buffer
+trees at no cost in slack. Two other caps were tried on the same placement
+first. A cap of 24 ahead of the timing repair still left -6.6 ps after it,
+against +60 ps without a cap, and a cap of 48 after the repair buffered 68
+nets and left -152 ps, so neither was kept. The route margin of 15 ps took the global route from +7.3 ps
+(``p06``) to +18.9 ps, and detailed routing took 86 minutes from 8,242
+violations, against 95 minutes in ``p06``.
+
+The cap did not reach the net that failed in ``p06``. After routing,
+``slice_valid`` again misses setup by 22.4 ps into ``u_slice_in.in_data``, and
+the 108 slew misses, up to 533 ps against 320 ps, are the loads of one net.
+The placement buffer ``place1376`` (``BUFx24``, 173 loads) drives
+``place1375`` (``BUFx5``, 38 loads), whose routed net takes 260 ps. Both
+estimates, at placement and at global route, passed this net. Its 38 loads
+lie within 6.2 x 2.7 um at the south edge, under the slice pins, so the
+delay comes from the routing in that crowded corner rather than from length.
+
+The ECO stage saw the misses, and its repair inserted one buffer, which
+cleared the slew and the setup miss on the estimates of the changed nets. Its
+detailed route then started from 813 violations and needed more than 12
+minutes for its second pass, so at the limit of 24 passes it would have held
+the run for hours. The run was restarted with ``ECO=0``, which keeps the
+routed database. The partition therefore carries the route's misses into
+sign-off.
+
+Two faults of the make files were found on the way and fixed. A grouped
+target (``5_route.odb 5_route.spef``) was remade "due to: unknown reasons"
+after an interrupted make, which started the detailed route again, and which
+explains the route that a second make redid in ``p06``. Each stage now has
+one target. A kept routed database had the routed database's date, so every
+later make ran the ECO stage again.
+
+================================ ============ ============ ============
+Figure                           5_1_grt      5_route      6_final
+================================ ============ ============ ============
+setup WNS at SS                  +18.9 ps     -22.4 ps     -22.4 ps
+hold at FF                       +10.0 ps     +4.7 ps      +4.7 ps
+slew misses                      0            108          108
+router violations                             0            0
+utilization                                                60%
+cell area                                                  4,620 um2
+================================ ============ ============ ============
+
+Open: a buffer tree for the input register's enable that holds once routed,
+an ECO route that converges on a routed partition, and the correlation of
+the placement and global route estimates with extraction on long nets.
