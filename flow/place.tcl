@@ -50,15 +50,20 @@ repair_timing -setup -setup_margin $setup_margin
 # more across the block. Their estimated slew passes, but one such net of 174
 # loads reached 474 ps at FF against 320 ps once routed. A fanout cap of the
 # flow's own, not the SDC's, gives them buffer trees after the timing repair,
-# and the paths through them are then repaired to a margin.
+# and the paths through them are then repaired to a margin. Before
+# legalization repair_design reported these nets mended and left a buffer of
+# 173 loads, so the cap is applied to the legal placement and repeated until
+# no net is over it.
+detailed_placement
 if {[info exists max_fanout]} {
   set_max_fanout $max_fanout [current_design]
-  repair_design
+  estimate_parasitics -placement
+  for {set pass 0} {$pass < 4 && [sta::max_fanout_violation_count] > 0} {incr pass} {
+    repair_design
+  }
   repair_timing -setup -setup_margin $fanout_setup_margin
+  detailed_placement
 }
-
-# legalization
-detailed_placement
 optimize_mirroring
 check_placement -verbose
 

@@ -28,14 +28,16 @@ nets and left -152 ps, so neither was kept. The route margin of 15 ps took the g
 (``p06``) to +18.9 ps, and detailed routing took 86 minutes from 8,242
 violations, against 95 minutes in ``p06``.
 
-The cap did not reach the net that failed in ``p06``. After routing,
-``slice_valid`` again misses setup by 22.4 ps into ``u_slice_in.in_data``, and
-the 108 slew misses, up to 533 ps against 320 ps, are the loads of one net.
-The placement buffer ``place1376`` (``BUFx24``, 173 loads) drives
-``place1375`` (``BUFx5``, 38 loads), whose routed net takes 260 ps. Both
-estimates, at placement and at global route, passed this net. Its 38 loads
-lie within 6.2 x 2.7 um at the south edge, under the slice pins, so the
-delay comes from the routing in that crowded corner rather than from length.
+The cap did not remove the net that failed in ``p06``. ``repair_design``
+reported six fanout violations and inserted six buffers, but the placement
+report that follows still shows ``place1376`` (``BUFx24``) with 173 loads
+against the cap of 96. The same command on the legalized placement of the
+trial had split it. After routing, ``slice_valid`` misses setup by 22.4 ps
+into ``u_slice_in.in_data``, and the 108 slew misses, up to 533 ps at FF
+against 320 ps, are loads of this net. Among them is ``place1375``
+(``BUFx5``), which enters its 38 AND gates with 444 ps at SS and 516 ps at FF
+and takes 94 ps where a 160 ps edge would give 72 ps. Both estimates, at
+placement and at global route, passed the net.
 
 The ECO stage saw the misses, and its repair inserted one buffer, which
 cleared the slew and the setup miss on the estimates of the changed nets. Its
@@ -63,6 +65,7 @@ utilization                                                60%
 cell area                                                  4,620 um2
 ================================ ============ ============ ============
 
-Open: a buffer tree for the input register's enable that holds once routed,
-an ECO route that converges on a routed partition, and the correlation of
-the placement and global route estimates with extraction on long nets.
+Open: a fanout repair on the legalized placement, repeated until no net is
+over the cap, an ECO route that converges on a routed partition, and the
+correlation of the placement and global route estimates with extraction on
+wide nets.

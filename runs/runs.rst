@@ -126,6 +126,24 @@ figure that rests on the register file's typical-only model is an estimate.
      - 
      - 
      - 
+   * - ``t05``
+     - crp_top
+     - global route, trial on the views of ``p06`` with slice port buffers
+     - -85.3
+     - -638.2
+     - +10.0 at FF
+     - 0 after 14 extra passes
+     - 
+     - die 579.85 x 194.67
+   * - ``p07``
+     - crp_partition
+     - final, in the first whole ``make signoff``, ECO stage off
+     - -22.4
+     - -123.9
+     - +4.7 at FF
+     - 0
+     - 0 router violations
+     - 4,620, 60% of the core
    * - ``b01``
      - crp_top
      - four-state reset simulation
