@@ -65,6 +65,17 @@ utilization                                                60%
 cell area                                                  4,620 um2
 ================================ ============ ============ ============
 
+Sign-off run ``s02`` of this partition ended SIGNOFF OPEN with 26 checks
+passed and two open, slack (-21.574 ps, 8 of 9,878 endpoints) and electrical
+(108 slew pins at FF, worst 533 ps at ``_23873_/C``, and 100 at SS, worst
+459 ps). Gatesim passed 24 of 24 tests, DRC, LVS, static drop and the
+mutation and coverage bars passed, and the power was 36.833 mW. The top of the
+same invocation (``t06``) reached global route with -100.8 ps of setup at SS,
++9.8 ps of hold and no overflow, failing only on ``slice_valid`` into the
+eight partitions (-107 to -114 ps), and the machine stopped during its
+detailed route. No figure of ``s02`` stands for the top, and the whole run was
+made again from an empty build folder as ``p08``, ``t07`` and ``s03``.
+
 Open: a fanout repair on the legalized placement, repeated until no net is
 over the cap, an ECO route that converges on a routed partition, and the
 correlation of the placement and global route estimates with extraction on
