@@ -27,21 +27,41 @@ def read_def(tech_file, lefs, def_file):
 
 def add_block(layout, path):
     # A hardened block's vias may share names with the top's and differ from
-    # them, so they are renamed after the block before its tree is copied into
-    # the top's cell of the same name. Its other cells are the kit's and its
-    # black boxes, which keep their names.
+    # them, so they are renamed after the block. Its tree is then copied by
+    # hand into the top's cell of the same name: a cell mapping by names sees
+    # only the target's own tree, which is empty here, and so dropped every
+    # standard cell of the block. The kit's cells and the black boxes keep
+    # their names and the top's copies.
     block = pya.Layout()
     block.read(path)
     block_top = block.top_cell()
+    if abs(block.dbu - layout.dbu) > 1e-12:
+        raise SystemExit(f"stream: {path} has a database unit of {block.dbu}, the design {layout.dbu}")
     for cell in block.each_cell():
         if cell.name.startswith("VIA"):
             cell.name = f"{block_top.name}_{cell.name}"
     target = layout.cell(block_top.name)
     if target is None:
-        raise SystemExit(f"stream: {block_top.name} of {path} is not placed in the design")
-    mapping = pya.CellMapping()
-    mapping.from_names_full(target, block_top)
-    target.copy_tree_shapes(block_top, mapping)
+        raise SystemExit(f"stream: {path}'s {block_top.name} is not placed in the design")
+
+    copied = {block_top.cell_index(): target.cell_index()}
+    pending = []
+    for index in block_top.called_cells():
+        cell = block.cell(index)
+        existing = layout.cell(cell.name)
+        if existing is None:
+            existing = layout.create_cell(cell.name)
+            pending.append((cell, existing))
+        copied[index] = existing.cell_index()
+    pending.append((block_top, target))
+
+    for source, destination in pending:
+        destination.copy_shapes(source)
+        for instance in source.each_inst():
+            array = instance.cell_inst.dup()
+            array.cell_index = copied[array.cell_index]
+            destination.insert(array)
+    print(f"stream: {block_top.name} from {path}, {len(copied) - 1} cells, {len(pending) - 1} of them new")
 
 
 def main():

@@ -27,8 +27,27 @@ overflow, with M2 at 46% and M3 at 49%.
 The 81 slew misses, up to 364 ps at FF against 320 ps, are all loads of one
 net, ``net1358``, driven by ``place1358`` (``BUFx10``) with 92 loads. The net
 lies under the cap, and both estimates passed it. The cap of 96 therefore
-does not bound a routed slew on this block, and a routed net of this size
-still needs the ECO stage, whose route is not yet fit for use.
+does not bound a routed slew on this block. A change of the driver's
+flavour, which needs no new routing, was timed on the final database with its
+extracted parasitics. The SLVT twin left the worst slew at 362 ps and the RVT
+twin at 368 ps, so the wire, not the driver, sets this slew, and the net needs
+a split that only the ECO stage or a new placement can make.
+
+The ECO stage was tried once on a copy of the routed database, outside
+``make``, with the route on 4 threads. Its repair inserted two buffers on the
+slew nets and one hold buffer, so that 3 cells moved, 37 stood beside them and
+85 nets lost their wires. The router's first pass still worked through every
+region of the block. It had 244 violations at 30% of the block and 673 at the
+end of the pass, after 31.8 minutes, and the trial was stopped there. The
+ECO stage's route therefore costs as much as the first pass of a full route
+(12.5 minutes on 8 threads), and it adds violations instead of closing them.
+
+::
+
+    eco: 3 cells placed or moved, 37 beside them, 85 nets routed again
+        Completing 30% with 244 violations.
+    [INFO DRT-0199]   Number of violations = 673.
+    [INFO DRT-0267] cpu time = 01:57:45, elapsed time = 00:31:50
 
 ================================ ============ ============ ============
 Figure                           5_1_grt      6_final      ``p07`` final
