@@ -60,7 +60,9 @@ ci: test ci-flow
 
 # both levels to GDS, then sign-off and the project's own checks
 # The partition's sign-off runs beside the top's layout, which needs only its
-# views. SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
+# views. Each group of own checks keeps going past a failing check, so that a
+# failure never hides the checks after it. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv from this run.
 SIGNOFF_FLAGS ?=
 SIGNOFF_THREADS ?= 4
 signoff:
@@ -73,9 +75,9 @@ signoff:
 	wait $$partition || failed=1; \
 	cat build/logs/signoff_crp_partition.log; \
 	signoff run signoff/crp_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed=1; \
-	$(MAKE) check-cells check-floorplan-crp_partition check-floorplan-crp_top || failed=1; \
-	$(MAKE) flat-timing check-clock-balance FLAT_JOBS=4 || failed=1; \
-	$(MAKE) reset-x RESET_X_VIEW=netlist scan-shift-crp_partition scan-shift-crp_top || failed=1; \
+	$(MAKE) -k check-cells check-floorplan-crp_partition check-floorplan-crp_top || failed=1; \
+	$(MAKE) -k flat-timing check-clock-balance FLAT_JOBS=4 || failed=1; \
+	$(MAKE) -k reset-x RESET_X_VIEW=netlist scan-shift-crp_partition scan-shift-crp_top || failed=1; \
 	test $$failed -eq 0
 
 clean:

@@ -431,19 +431,19 @@ its run in the run table. The rest are still estimates.
 ============================== ============================================= =========
 Figure                         Result                                        Run
 ============================== ============================================= =========
-cells, partition               16,681 at depth 28 (plan: about 25,000)       ``s01``
-cells, top's own logic         13,843 (plan: about 15,000)                   ``p02``
+cells, partition               16,681 at depth 28 (plan: about 25,000)       ``s03``
+cells, top's own logic         13,829 (plan: about 15,000)                   ``s03``
 partition outline              63.18 x 127.98 um, 54.00% at the start,       ``p03``,
-                               60% final                                     ``p06``
-die outline                    579.85 x 190.35 um, channels 10.21 um         ``t01``
-partition insertion delay      226.1 ps at SS, 130.2 ps at FF                ``p06``
-partition static drop          0.622% (limit 0.7%)                           ``s01``
-partition power                36.8 mW in the workload run                   ``s01``
-latencies                      14 and 4 cycles (targets 14 and 5)            ``s01``
+                               60% final                                     ``p08``
+die outline                    579.852 x 194.670 um, channels 10.26 um       ``t07``
+partition insertion delay      217.5 ps at SS, 127.0 ps at FF (mean)         ``s03``
+partition static drop          0.622% (limit 0.7%)                           ``s03``
+partition power                36.8 mW in the workload run                   ``s03``
+latencies                      14 and 4 cycles (targets 14 and 5)            ``s03``
 credit loop                    100 sectors per 100 cycles with six credits   ``b02``
 ============================== ============================================= =========
 
-Still estimates: the partition port budgets (no flat timing on one build
-yet), and every SRAM figure, since the register file has a typical model
-only. The strip height of 60 um routed without overflow in ``t03`` and
-``t04``, with the depth-24 partition's outline.
+Still estimates: every SRAM figure, since the register file has a typical
+model only. Flat timing of ``s03`` measured the partition port budgets on one
+build for the first time, and the slice interface and the partitions'
+outputs to the far credit counters do not yet close (``runs/s03-signoff.rst``).

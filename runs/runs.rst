@@ -144,6 +144,42 @@ figure that rests on the register file's typical-only model is an estimate.
      - 0
      - 0 router violations
      - 4,620, 60% of the core
+   * - ``s02``
+     - crp_partition
+     - sign-off of ``p07``, cut off during the route of the top ``t06``
+     - -21.6
+     - 
+     - +4.7
+     - 
+     - 0 in the partition's deck
+     - 
+   * - ``p08``
+     - crp_partition
+     - final, in the recorded ``make signoff``, fanout cap on the legal placement
+     - +7.4
+     - 0
+     - +4.6 at FF
+     - 0
+     - 0 router violations
+     - 4,627, 60% of the core
+   * - ``t07``
+     - crp_top
+     - final, in the recorded ``make signoff``
+     - -50.4
+     - -1,042.9
+     - +3.2 at FF
+     - 0 after 14 extra passes
+     - 0 router violations
+     - 67,506, 61% of the core
+   * - ``s03``
+     - both
+     - whole sign-off run of ``p08`` and ``t07`` with the project's own checks
+     - +7.1 partition, -50.4 top
+     - 
+     - +4.6 partition, +0.1 top
+     - 
+     - 0 at both levels
+     - 3,466 of cells, partition
    * - ``b01``
      - crp_top
      - four-state reset simulation
@@ -166,6 +202,6 @@ figure that rests on the register file's typical-only model is an estimate.
 ``c01`` records each of the project's own checks failing on a bad input.
 The records are in this folder, one file a run, with the placement pictures
 ``crp_partition_place.png`` and ``crp_top_place.png`` of ``p03`` and ``t01``
-and the final layout pictures ``crp_partition_final.png`` of ``p06`` and
-``crp_top_final.png`` of ``t04``. ``signoff.csv`` holds the figures of the
-whole sign-off run ``s01``.
+and the final layout pictures ``crp_partition_final.png`` of ``p08`` and
+``crp_top_final.png`` of ``t07``. ``signoff.csv`` holds the figures of the
+whole sign-off run ``s03``.

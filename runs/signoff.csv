@@ -23,15 +23,15 @@ crp_top,bench_sector_latency_cycles,14
 crp_top,bench_sector_rate_pct,100
 crp_top,bench_workload_end_ns,2877
 crp_top,bench_workload_start_ns,150
-crp_top,cell_area_um2,2349.23
-crp_top,core_area_um2,106430
-crp_top,die_area_um2,108151
+crp_top,cell_area_um2,2530.61
+crp_top,core_area_um2,111128
+crp_top,die_area_um2,112880
 crp_top,excepted_endpoints,1996
 crp_top,exceptions,16
-crp_top,hold_slack_ns,-0.007839
+crp_top,hold_slack_ns,7.8e-05
 crp_top,max_delays_ns,0.909
 crp_top,period_ns,0.909
-crp_top,setup_slack_ns,-0.561557
-crp_top,synth_cells,13837
+crp_top,setup_slack_ns,-0.050429
+crp_top,synth_cells,13829
 crp_top,timed_endpoints,14793
-crp_top,wire_length_um,645851
+crp_top,wire_length_um,648497
