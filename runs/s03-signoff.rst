@@ -4,7 +4,9 @@ Run s03: the whole make signoff
 ``make signoff THREADS=8 PNR_THREADS=10 SIGNOFF_FLAGS=--record ECO=0`` ran
 from an empty build folder at commit ``6decebd``. It built the partition
 (``p08``) and the top (``t07``) to GDS, ran ``signoff run`` on both and then
-the project's own checks. The first sign-off of the top failed ``lvs`` on a
+the project's own checks. In the first invocation the partition's sign-off
+failed ``slack`` only because its pending row no longer matched a miss, and
+the row was removed. The first sign-off of the top failed ``lvs`` on a
 fault of the stream script (``t07``, section Stream fault). The script was
 fixed at commit ``57857f2``, and the same ``make signoff`` was started again,
 which streamed both levels anew, kept every other stage and ran both
@@ -52,30 +54,31 @@ static drop stay unmeasured until it is corrected.
 Own checks
 ----------
 
-============================ ===================================================================== ========
-Check                        Result                                                                Verdict
-============================ ===================================================================== ========
-cell list and Vt             every netlist and database of both levels on the list, SLVT 0.0%      pass
+============================ ================================================================== =======
+Check                        Result                                                             Verdict
+============================ ================================================================== =======
+cell list and Vt             every netlist and database of both levels on the list, SLVT 0.0%   pass
                              in the partition (3 of 21,655 cells) and 0.9% at the top (186 of
                              21,294), limit 28%
-floorplan, partition         utilization 54.00% at the start, banks on the edges facing the       pass
+floorplan, partition         utilization 54.00% at the start, banks on the edges facing the     pass
                              centre, pins and scan as planned
-floorplan, top               die 579.85 x 194.67 um at 2.98:1, channels 10.26 um, partitions      pass
+floorplan, top               die 579.85 x 194.67 um at 2.98:1, channels 10.26 um, partitions    pass
                              4.32 um above the core's edge over the port buffer rows, a top
                              buffer on each of 2,576 slice pins, 33.3% of M7 reserved
-flat timing, func SS         setup -52.9 ps (144 endpoints), hold -3.5 ps (8)                      fail
-flat timing, func FF         setup +165.4 ps, hold -19.2 ps (768)                                  fail
-flat timing, shift SS        setup +77.3 ps, hold -1.1 ps (3)                                      fail
-flat timing, shift FF        setup +210.6 ps, hold -15.9 ps (482)                                  fail
-clock balance, partition     insertion 217.5 ps mean at SS and 127.0 ps at FF, skew 28.7 and      pass
+flat timing, func SS         setup -52.9 ps (144 endpoints), hold -3.5 ps (8)                   fail
+flat timing, func FF         setup +165.4 ps, hold -19.2 ps (768)                               fail
+flat timing, shift SS        setup +77.3 ps, hold -1.1 ps (3)                                   fail
+flat timing, shift FF        setup +210.6 ps, hold -15.9 ps (482)                               fail
+clock balance, partition     insertion 217.5 ps mean at SS and 127.0 ps at FF, skew 28.7 and    pass
                              23.8 ps
-clock balance, top           partitions -29.5 ps off the top's mean at SS (for information) and   fail
-                             +13.5 ps at FF against 10 ps
-reset, four-state            control outputs known within 120 clk and 19 reg_clk cycles of the    pass
+clock balance, top           partitions 29.5 ps before the top's mean at SS (for information)   fail
+                             and 13.5 ps after it at FF against 10 ps
+reset, four-state            control outputs known within 120 clk and 19 reg_clk cycles of the  pass
                              first edge after reset release, on the synthesized netlists
-scan shift, partition        8 chains of 594 to 595 flops on the final database                   pass
-scan shift, top              9 chains of 79 to 4,969 flops through the eight partitions           pass
-============================ ===================================================================== ========
+scan shift, partition        8 chains of 594 to 595 flops on the final database                 pass
+scan shift, top              9 chains of 79 to 4,969 flops through the eight partitions, on the pass
+                             final databases
+============================ ================================================================== =======
 
 ``make signoff`` stopped its group of own checks at the failing flat timing,
 so the clock balance did not run inside it. It was run by hand on the same
@@ -84,8 +87,7 @@ each group going past a failing check.
 
 Flat timing links the top and its eight partitions into one netlist. The
 hold misses that its reports list, at SS and FF, are on the partitions' slice
-input registers. In the
-flat netlist the register nearest the mean arrival, against which the slice
+input registers. In the flat netlist the register nearest the mean arrival, against which the slice
 inputs' minimum delay of 0 counts, lies inside a partition
 (``u_part1/u_header_queue.entry_header[1152]_reg`` at 316.4 ps at FF), while
 the slice input registers are clocked at 378 ps. The top's own sign-off picks
