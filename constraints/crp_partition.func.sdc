@@ -25,6 +25,10 @@ set_case_analysis 0 [get_ports scan_mode]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# design rules
+# A net of 92 loads broke the slew limit once routed, though its estimate passed.
+set_max_fanout 32 [current_design]
+
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 

@@ -25,6 +25,10 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 set_load 10 [get_ports {ret*_valid ret*_last ret*_src* ret*_slots* ret*_flit* ret_link_up}]
 
+# design rules
+# A net of 92 loads broke the slew limit once routed, though its estimate passed.
+set_max_fanout 32 [current_design]
+
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set register_outside [at_mean_arrival reg_clk]

@@ -39,31 +39,35 @@ if {$step eq "global"} {
   exit
 }
 
+# high-fanout nets
+# Timing-driven placement leaves a few buffers that drive a hundred loads and
+# more across the block. Their estimated slew passes, but nets of 92 and 174
+# loads reached 364 and 474 ps at FF against 320 ps once routed. The SDC's
+# fanout limit, which sign-off holds as well, is therefore built as buffer
+# trees. A cap ahead of the timing repair cost tens of picoseconds, so the
+# limit is held off until the repair is done, then applied to the legal
+# placement and repeated until no net is over it, since before legalization
+# repair_design reported such nets mended and left a buffer of 173 loads.
+set handle [open $sdc_file]
+regexp {set_max_fanout\s+(\d+)} [read $handle] -> max_fanout
+close $handle
+set_max_fanout 100000 [current_design]
+
 # port buffers and repair
 buffer_ports
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 
-# high-fanout nets
-# Timing-driven placement leaves a few buffers that drive a hundred loads and
-# more across the block. Their estimated slew passes, but one such net of 174
-# loads reached 474 ps at FF against 320 ps once routed. A fanout cap of the
-# flow's own, not the SDC's, gives them buffer trees after the timing repair,
-# and the paths through them are then repaired to a margin. Before
-# legalization repair_design reported these nets mended and left a buffer of
-# 173 loads, so the cap is applied to the legal placement and repeated until
-# no net is over it.
+# fanout limit on the legal placement
 detailed_placement
-if {[info exists max_fanout]} {
-  set_max_fanout $max_fanout [current_design]
-  estimate_parasitics -placement
-  for {set pass 0} {$pass < 4 && [sta::max_fanout_violation_count] > 0} {incr pass} {
-    repair_design
-  }
-  repair_timing -setup -setup_margin $fanout_setup_margin
-  detailed_placement
+set_max_fanout $max_fanout [current_design]
+estimate_parasitics -placement
+for {set pass 0} {$pass < 4 && [sta::max_fanout_violation_count] > 0} {incr pass} {
+  repair_design
 }
+repair_timing -setup -setup_margin $fanout_setup_margin
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 

@@ -32,3 +32,7 @@ min = 100
 [[goal]]
 figure = "bench_raw_flits_per_100_sectors"
 max = 125
+
+[[goal]]
+figure = "die_area_um2"
+max = 8100

@@ -61,9 +61,6 @@ load_ff = 5
 top_layer = "M7"
 top_supply_layer = "M9"
 
-[power]
-macro_mw.fakeregfile_128x64 = 1.5
-
 [[goal]]
 figure = "bench_sector_latency_cycles"
 max = 14
@@ -79,3 +76,7 @@ min = 100
 [[goal]]
 figure = "bench_raw_flits_per_100_sectors"
 max = 125
+
+[[goal]]
+figure = "die_area_um2"
+max = 113000

@@ -84,8 +84,6 @@ set clock_wire_layer M5
 set routing_adjustment 0.25
 set place_density 0.62
 set setup_margin 0.0
-# Lower caps, or a cap ahead of the timing repair, cost tens of picoseconds.
-set max_fanout 96
 set fanout_setup_margin 50
 set image_groups {u_slice_in.* u_pattern.* u_encoder.* u_staging.* u_header_queue.* u_packer.*}
 

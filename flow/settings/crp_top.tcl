@@ -96,6 +96,7 @@ set clock_wire_layer M5
 set routing_adjustment 0.25
 set place_density 0.35
 set setup_margin 0.0
+set fanout_setup_margin 10
 set image_groups {u_xbar.* g_port* u_regs.* u_reg_port.* u_reset_ctrl.*}
 
 # scan
