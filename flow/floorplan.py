@@ -1,3 +1,4 @@
+import fnmatch
 import math
 import os
 import sys
@@ -292,6 +293,9 @@ def expand(entry):
     return [f"{name}[{bit}]" for bit in range(first, last + 1)]
 
 
+pin_order = []
+
+
 def place_pin(bterm, edge, position):
     length = settings.number("pin_length")
     layer = settings.text(f"pin_layer({edge})")
@@ -305,6 +309,7 @@ def place_pin(bterm, edge, position):
         size = f"{length} {micron(db.getTech().findLayer(layer).getWidth())}"
     tcl(f"place_pin -pin_name {{{bterm.getName()}}} -layer {layer} -location {{{x} {y}}} "
         f"-pin_size {{{size}}} -placed_status")
+    pin_order.append((bterm, edge))
 
 
 placed_pins = set()
@@ -348,6 +353,25 @@ for side, inst in placed:
         beside_east = pin.xMin() >= box.xMax() and pin.xMax() == die.xMax()
         if pin.yMax() > box.yMin() and pin.yMin() < box.yMax() and (beside_west or beside_east):
             raise SystemExit(f"pin {bterm.getName()} lies beside {inst.getName()}")
+
+# pin order file
+# Each pin is listed in the order in which it was placed, and the floorplan
+# check holds every later database to this file.
+interfaces = (("slice", "slice*"), ("credit", "ret?_credit"), ("return", "ret*"), ("crossbar", "xb_*"),
+              ("configuration", "cfg_*"), ("status", "stat_*"), ("register", "reg_*"), ("test", "scan_*"),
+              ("clock", "clk"), ("reset", "rst_n"))
+rows = ["pin interface direction edge layer x_um y_um"]
+for bterm, edge in pin_order:
+    name = scan.port_name(bterm)
+    interface = next((interface for interface, pattern in interfaces if fnmatch.fnmatchcase(name, pattern)), None)
+    if interface is None:
+        raise SystemExit(f"port {name} belongs to no interface")
+    box = bterm.getBBox()
+    layer = bterm.getBPins()[0].getBoxes()[0].getTechLayer().getName()
+    rows.append(f"{name} {interface} {bterm.getIoType().lower()} {edge} {layer} "
+                f"{micron(box.xMin() + box.xMax()) / 2:.4f} {micron(box.yMin() + box.yMax()) / 2:.4f}")
+with open(f"{build}/pin_order.txt", "w") as handle:
+    handle.write("\n".join(rows) + "\n")
 
 # report
 cells = sum(area(inst.getMaster()) for inst in block.getInsts() if not inst.getMaster().isBlock())

@@ -8,12 +8,13 @@ pnr_log = > build/$*/logs/$(notdir $@).log 2>&1 || { tail -n 30 build/$*/logs/$(
 
 .PHONY: floorplan-% place-% views-% check-floorplan-% check-floorplan-test early-%
 .PRECIOUS: build/%/1_floorplan.odb build/%/2_pdn.odb build/%/3_1_global.odb build/%/3_2_scan.odb build/%/3_place.odb \
-  build/%/3_place.def build/%/3_place.png build/%/scan_chains.txt
+  build/%/3_place.def build/%/3_place.png build/%/scan_chains.txt build/%/pin_order.txt
 
 # floorplan, scan swap and taps
 build/%/1_floorplan.odb: build/%/1_floorplan.deps
 	mkdir -p build/$*/logs
 	$(pnr_run) $(OPENROAD) -python -exit flow/floorplan.py $(pnr_log)
+build/%/pin_order.txt: build/%/1_floorplan.odb ;
 
 build/%/1_floorplan.deps: build/%/synth.v flow/floorplan.py flow/scan.py flow/settings/%.tcl $(PNR_KIT) FORCE
 	$(content_stamp)
@@ -78,11 +79,12 @@ place-%: build/%/3_place.odb build/%/3_place.png ;
 views-crp_partition: build/crp_partition/views/crp_partition_slow.lib build/crp_partition/views/crp_partition_typical.lib \
     build/crp_partition/views/crp_partition_fast.lib build/crp_partition/views/crp_partition.lef ;
 
-check-floorplan-%: build/%/3_place.odb build/%/scan_chains.txt scripts/check_floorplan.py
+check-floorplan-%: build/%/3_place.odb build/%/scan_chains.txt build/%/pin_order.txt scripts/check_floorplan.py
 	KIT_DIR=$(KIT_DIR) FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -python -exit scripts/check_floorplan.py $*
 
-# the check must fail on a partition with one pin moved to the wrong edge
-check-floorplan-test: build/crp_partition/3_place.odb build/crp_partition/scan_chains.txt
+# The check must fail on a partition with one pin moved to the wrong edge,
+# and on one with two pins of the south edge swapped.
+check-floorplan-test: build/crp_partition/3_place.odb build/crp_partition/scan_chains.txt build/crp_partition/pin_order.txt
 	mkdir -p build/tests
 	$(OPENROAD) -python -exit tests/cases/floorplan_pin_moved.py build/crp_partition/3_place.odb build/tests/pin_moved.odb \
 	  > build/tests/pin_moved.log 2>&1
@@ -90,6 +92,12 @@ check-floorplan-test: build/crp_partition/3_place.odb build/crp_partition/scan_c
 	    --placed build/tests/pin_moved.odb > build/tests/check_pin_moved.log 2>&1; then \
 	  echo "check_floorplan.py passed a pin on the wrong edge"; exit 1; fi
 	grep "MISS  every port on its interface's edge: slice_valid on north" build/tests/check_pin_moved.log
+	$(OPENROAD) -python -exit tests/cases/floorplan_pins_swapped.py build/crp_partition/3_place.odb build/tests/pins_swapped.odb \
+	  > build/tests/pins_swapped.log 2>&1
+	if KIT_DIR=$(KIT_DIR) FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -python -exit scripts/check_floorplan.py crp_partition \
+	    --placed build/tests/pins_swapped.odb > build/tests/check_pins_swapped.log 2>&1; then \
+	  echo "check_floorplan.py passed two swapped pins"; exit 1; fi
+	grep "MISS  .* pins as listed in build/crp_partition/pin_order.txt: 2 faults, slice_ready" build/tests/check_pins_swapped.log
 
 early-%: build/%/3_place.odb
 	signoff run signoff/$*.toml --early build/$*/3_place.odb --out build/$*/early -j $(PNR_THREADS)

@@ -39,35 +39,3 @@ write_timing_model -library_name $::env(LEVEL)_$view -cell_name $::env(LEVEL) $b
 if {$view eq "typical"} {
   write_abstract_lef -bloat_occupied_layers $build/views/$::env(LEVEL).lef
 }
-
-# pin order
-# The integration file lists each pin with its edge, layer and centre, in
-# order along each edge from south to north or from west to east.
-if {$view eq "typical"} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set die [$block getDieArea]
-  set rows {}
-  foreach bterm [$block getBTerms] {
-    foreach bpin [$bterm getBPins] {
-      foreach box [$bpin getBoxes] {
-        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-        set distances [list \
-          west [expr {[$box xMin] - [$die xMin]}] east [expr {[$die xMax] - [$box xMax]}] \
-          south [expr {[$box yMin] - [$die yMin]}] north [expr {[$die yMax] - [$box yMax]}]]
-        set edge [lindex [lsort -stride 2 -index 1 -integer $distances] 0]
-        set along [expr {$edge in {west east} ? $y : $x}]
-        lappend rows [list $edge $along [$bterm getName] [string tolower [$bterm getIoType]] \
-          [[$box getTechLayer] getName] $x $y]
-      }
-    }
-  }
-  set handle [open $build/views/$::env(LEVEL)_pins.txt w]
-  puts $handle "pin direction edge layer x_um y_um"
-  foreach row [lsort -index 0 [lsort -index 1 -real $rows]] {
-    lassign $row edge along name direction layer x y
-    puts $handle [format "%s %s %s %s %.3f %.3f" $name $direction $edge $layer $x $y]
-  }
-  close $handle
-}

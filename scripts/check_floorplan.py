@@ -46,6 +46,8 @@ parser.add_argument("level", choices=sorted(TARGETS))
 parser.add_argument("--placed", help="placed database, default build/LEVEL/3_place.odb")
 parser.add_argument("--start", help="floorplan database, default build/LEVEL/1_floorplan.odb")
 parser.add_argument("--chains", help="chain order, default build/LEVEL/scan_chains.txt")
+parser.add_argument("--pins", help="pin order file of the floorplan, default build/LEVEL/pin_order.txt")
+parser.add_argument("--pins-only", action="store_true", help="hold the database to the pin order file alone")
 arguments = parser.parse_args()
 level = arguments.level
 target = TARGETS[level]
@@ -111,6 +113,56 @@ def utilization(block):
     return cells / (micron(box.dx()) * micron(box.dy()))
 
 
+# pin order
+def side_of(box):
+    if box.yMin() == die.yMin():
+        return "south"
+    if box.yMax() == die.yMax():
+        return "north"
+    if box.xMin() == die.xMin():
+        return "west"
+    if box.xMax() == die.xMax():
+        return "east"
+    return "inside"
+
+
+def check_pin_order():
+    path = Path(arguments.pins or build / "pin_order.txt")
+    if not path.is_file():
+        check(False, f"pin order file {path} present")
+        return
+    pins = {}
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        box = bterm.getBBox()
+        layers = sorted({shape.getTechLayer().getName() for bpin in bterm.getBPins() for shape in bpin.getBoxes()})
+        pins[scan.port_name(bterm)] = (bterm.getIoType().lower(), side_of(box), ",".join(layers),
+                                       f"{micron(box.xMin() + box.xMax()) / 2:.4f}",
+                                       f"{micron(box.yMin() + box.yMax()) / 2:.4f}")
+    lines = path.read_text().splitlines()
+    header = "pin interface direction edge layer x_um y_um"
+    listed = {}
+    faults = [] if lines[:1] == [header] else [f"header is not '{header}'"]
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split()
+        if len(fields) != 7 or fields[0] in listed:
+            faults.append(f"line {number} unread or repeated")
+            continue
+        listed[fields[0]] = tuple(fields[2:])
+    faults += [f"{name} not in the file" for name in sorted(set(pins) - set(listed))]
+    faults += [f"{name} not in the database" for name in sorted(set(listed) - set(pins))]
+    faults += [f"{name} {' '.join(pins[name])}, listed {' '.join(listed[name])}"
+               for name in sorted(set(pins) & set(listed)) if pins[name] != listed[name]]
+    check(bool(listed) and not faults, f"{len(pins)} pins as listed in {path}"
+          + (f": {len(faults)} faults, " + "; ".join(faults[:4]) if faults else ""))
+
+
+if arguments.pins_only:
+    check_pin_order()
+    print(f"{len(misses)} misses" if misses else "pin order met")
+    sys.exit(1 if misses else 0)
+
 # routing layers
 limits = tomllib.loads(Path(f"signoff/{level}.limits.toml").read_text())["routing"]
 check(settings.text("max_routing_layer") == limits["top_layer"],
@@ -169,18 +221,6 @@ if "utilization" in target:
 
 
 # pin sides
-def side_of(box):
-    if box.yMin() == die.yMin():
-        return "south"
-    if box.yMax() == die.yMax():
-        return "north"
-    if box.xMin() == die.xMin():
-        return "west"
-    if box.xMax() == die.xMax():
-        return "east"
-    return "inside"
-
-
 def expected_side(name):
     for side, patterns in target["sides"]:
         if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns):
@@ -208,6 +248,7 @@ check(not wrong, "every port on its interface's edge" + (": " + "; ".join(wrong[
 disordered = [bus for (bus, side), bits in buses.items()
               if [position for _, position in sorted(bits)] != sorted(position for _, position in bits)]
 check(not disordered, "bus pins in bit order along their edge" + (": " + ", ".join(disordered) if disordered else ""))
+check_pin_order()
 
 # macros
 if level == "crp_partition":
