@@ -97,7 +97,7 @@ check-floorplan-test: build/crp_partition/3_place.odb build/crp_partition/scan_c
 	if KIT_DIR=$(KIT_DIR) FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -python -exit scripts/check_floorplan.py crp_partition \
 	    --placed build/tests/pins_swapped.odb > build/tests/check_pins_swapped.log 2>&1; then \
 	  echo "check_floorplan.py passed two swapped pins"; exit 1; fi
-	grep "MISS  .* pins as listed in build/crp_partition/pin_order.txt: 2 faults, slice_ready" build/tests/check_pins_swapped.log
+	grep "MISS  .* pins as listed in build/crp_partition/pin_order.txt: 2 not as listed, slice_ready" build/tests/check_pins_swapped.log
 
 early-%: build/%/3_place.odb
 	signoff run signoff/$*.toml --early build/$*/3_place.odb --out build/$*/early -j $(PNR_THREADS)

@@ -155,7 +155,7 @@ def check_pin_order():
     faults += [f"{name} {' '.join(pins[name])}, listed {' '.join(listed[name])}"
                for name in sorted(set(pins) & set(listed)) if pins[name] != listed[name]]
     check(bool(listed) and not faults, f"{len(pins)} pins as listed in {path}"
-          + (f": {len(faults)} faults, " + "; ".join(faults[:4]) if faults else ""))
+          + (f": {len(faults)} not as listed, " + "; ".join(faults[:4]) if faults else ""))
 
 
 if arguments.pins_only:
