@@ -18,6 +18,7 @@ FORCE:
 include flow/synth.mk
 include flow/pnr.mk
 include flow/finish.mk
+include flow/handoff.mk
 include model/model.mk
 include tests/checks.mk
 include flow/checks.mk
@@ -58,7 +59,8 @@ ci-flow: kit cell-list-selftest place-crp_partition check-floorplan-crp_partitio
 
 ci: test ci-flow
 
-# both levels to GDS, then sign-off and the project's own checks
+# both levels to GDS, then sign-off, the hand-off views and the project's own
+# checks
 # The partition's sign-off runs beside the top's layout, which needs only its
 # views. Each group of own checks keeps going past a failing check, so that a
 # failure never hides the checks after it. SIGNOFF_FLAGS=--record renews
@@ -75,6 +77,7 @@ signoff:
 	wait $$partition || failed=1; \
 	cat build/logs/signoff_crp_partition.log; \
 	signoff run signoff/crp_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed=1; \
+	$(MAKE) views || failed=1; \
 	$(MAKE) -k check-cells check-floorplan-crp_partition check-floorplan-crp_top || failed=1; \
 	$(MAKE) -k flat-timing check-clock-balance FLAT_JOBS=4 || failed=1; \
 	$(MAKE) -k reset-x RESET_X_VIEW=netlist scan-shift-crp_partition scan-shift-crp_top || failed=1; \
