@@ -59,8 +59,7 @@ ci-flow: kit cell-list-selftest place-crp_partition check-floorplan-crp_partitio
 
 ci: test ci-flow
 
-# both levels to GDS, then sign-off, the hand-off views and the project's own
-# checks
+# both levels to GDS, then sign-off, hand-off views and the project's own checks
 # The partition's sign-off runs beside the top's layout, which needs only its
 # views. Each group of own checks keeps going past a failing check, so that a
 # failure never hides the checks after it. SIGNOFF_FLAGS=--record renews
