@@ -1338,6 +1338,22 @@ module crp_top_tb;
     rate_window = 1'b1;
   endtask
 
+  // Each block ends with the first sector of the next, so every flit's end is
+  // known from the head window once that sector arrives.
+  task automatic script_zero_blocks(int n, int sectors);
+    int port;
+    port_script[n].delete();
+    class_script[n].delete();
+    port = 0;
+    while (class_script[n].size() < sectors) begin
+      port = (port + 1) % PORTS;
+      repeat ($urandom_range(4, 1)) begin
+        port_script[n].push_back(port);
+        class_script[n].push_back(0);
+      end
+    end
+  endtask
+
   task automatic run_rate();
     int n;
     int rate;
@@ -1387,6 +1403,24 @@ module crp_top_tb;
     end
     $display("rate: %0d sectors per 100 cycles from a lone slice cycling through the ports", cycling_worst);
     if (cycling_worst < 100) fail($sformatf("a lone slice cycling through free ports is taken at %0d per 100 cycles", cycling_worst));
+
+    // a lone slice sending zero sectors in blocks of one to four, each block to the next port
+    cycling_worst = 100;
+    for (n = 0; n < SLICES; n++) begin
+      script_zero_blocks(n, 300);
+      start_source(n, SOURCE_GENERATED, class_script[n].size(), 0, 100, 0, PORT_SCRIPT);
+      cycles(60);
+      open_rate_window();
+      cycles(200);
+      rate_window = 1'b0;
+      rate = 100 * rate_window_sectors[n] / rate_window_cycles;
+      if (rate < cycling_worst) cycling_worst = rate;
+      drain(500);
+      port_script[n].delete();
+      class_script[n].delete();
+    end
+    $display("rate: %0d sectors per 100 cycles from a lone slice sending blocks of zero sectors to the ports in turn", cycling_worst);
+    if (cycling_worst < 100) fail($sformatf("blocks of zero sectors to the ports in turn are taken at %0d per 100 cycles", cycling_worst));
     check_counters("after the rate streams");
   endtask
 
@@ -1977,6 +2011,11 @@ module crp_top_tb;
     reg_rst_n = 1'b0;
     @(negedge reg_clk);
     reg_req = 1'b0;
+
+    // the cut request is abandoned, so its address, data and direction are free
+    reg_write = 1'b0;
+    reg_addr = ADDR_ID;
+    reg_wdata = 32'hEEEE_EEEE;
     repeat (6) @(negedge reg_clk);
     #0.4;
     reg_rst_n = 1'b1;
