@@ -198,6 +198,15 @@ figure that rests on the register file's typical-only model is an estimate.
      - 
      - 
      - 
+   * - ``b03``
+     - both
+     - bench, coverage and mutants, survivors killed or proved equivalent
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 ``c01`` records each of the project's own checks failing on a bad input.
 The records are in this folder, one file a run, with the placement pictures
