@@ -28,20 +28,23 @@ module crp_credit (
   // forward decision
   // The counter, pulse and window terms use registered state only. The
   // owner's release and the capture of its flit at this edge come across the
-  // die and enter at the last gates: no credit is forwarded to a releasing
-  // owner, and a flit captured now frees its place in the window.
+  // die, so every next state is worked out for each of their values and they
+  // choose among them at the last gates: no credit is forwarded to a
+  // releasing owner, and a flit captured now frees its place in the window.
   logic [2:0] unused;
   logic       available;
-  logic       window_open;
-  logic       forward;
+  logic       window_full;
+  logic       forward_held;
+  logic       forward_captured;
 
   assign available = owner_valid & ((credit_count != 6'd0) | pulse);
-  assign window_open = (unused != WINDOW) | capture;
-  assign forward = available & window_open & ~released;
+  assign window_full = unused == WINDOW;
+  assign forward_held = available & ~window_full;
+  assign forward_captured = available;
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 8; p++) begin
-      xb_credit[p] <= forward & (owner_index == 3'(p));
+      xb_credit[p] <= ~released & (owner_index == 3'(p)) & (capture ? forward_captured : forward_held);
     end
   end
 
@@ -51,12 +54,16 @@ module crp_credit (
   // at the same edge used.
   logic [6:0] count_with_pulse;
   logic [6:0] count_forwarded;
+  logic [6:0] count_held;
+  logic [6:0] count_captured;
   logic [6:0] count_returned;
   logic [6:0] count_returned_used;
   logic [6:0] count_next;
 
   assign count_with_pulse = {1'b0, credit_count} + {6'd0, pulse};
   assign count_forwarded = count_with_pulse - 7'd1;
+  assign count_held = forward_held ? count_forwarded : count_with_pulse;
+  assign count_captured = forward_captured ? count_forwarded : count_with_pulse;
   assign count_returned = count_with_pulse + {4'd0, unused};
   assign count_returned_used = count_returned - 7'd1;
 
@@ -64,33 +71,67 @@ module crp_credit (
     if (released) begin
       count_next = capture ? count_returned_used : count_returned;
     end else begin
-      count_next = forward ? count_forwarded : count_with_pulse;
+      count_next = capture ? count_captured : count_held;
     end
   end
 
   // counter, saturating with a sticky overflow
-  logic overflow;
+  // Each candidate is saturated before the choice, so that the late inputs
+  // meet only the final multiplexer.
+  logic [5:0] saturated_held;
+  logic [5:0] saturated_captured;
+  logic [5:0] saturated_returned;
+  logic [5:0] saturated_returned_used;
+  logic       overflow_held;
+  logic       overflow_captured;
+  logic       overflow_returned;
+  logic       overflow_returned_used;
+  logic [5:0] count_saturated;
+  logic       overflow;
 
-  assign overflow = count_next > COUNT_MAX;
+  assign overflow_held = count_held > COUNT_MAX;
+  assign overflow_captured = count_captured > COUNT_MAX;
+  assign overflow_returned = count_returned > COUNT_MAX;
+  assign overflow_returned_used = count_returned_used > COUNT_MAX;
+  assign saturated_held = overflow_held ? COUNT_MAX[5:0] : count_held[5:0];
+  assign saturated_captured = overflow_captured ? COUNT_MAX[5:0] : count_captured[5:0];
+  assign saturated_returned = overflow_returned ? COUNT_MAX[5:0] : count_returned[5:0];
+  assign saturated_returned_used = overflow_returned_used ? COUNT_MAX[5:0] : count_returned_used[5:0];
+
+  always_comb begin
+    if (released) begin
+      count_saturated = capture ? saturated_returned_used : saturated_returned;
+      overflow = capture ? overflow_returned_used : overflow_returned;
+    end else begin
+      count_saturated = capture ? saturated_captured : saturated_held;
+      overflow = capture ? overflow_captured : overflow_held;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       credit_count <= 6'd0;
       credit_overflow <= 1'b0;
     end else begin
-      credit_count <= overflow ? COUNT_MAX[5:0] : count_next[5:0];
+      credit_count <= count_saturated;
       credit_overflow <= (credit_overflow & ~overflow_clear) | overflow;
     end
   end
 
   // forwarded credits not yet used
+  logic [2:0] unused_held;
+  logic [2:0] unused_captured;
+
+  assign unused_held = unused + {2'd0, forward_held};
+  assign unused_captured = unused - 3'd1 + {2'd0, forward_captured};
+
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       unused <= 3'd0;
     end else if (released) begin
       unused <= 3'd0;
     end else begin
-      unused <= unused - {2'd0, capture} + {2'd0, forward};
+      unused <= capture ? unused_captured : unused_held;
     end
   end
 
