@@ -182,8 +182,8 @@ sta::redirect_file_end
 # partitions against the top's registers
 # A partition's registers are clocked later than its clock pin by the
 # partition's mean insertion delay. They are off by the pin's arrival plus
-# that delay less the top's mean arrival, which is judged at the hold corner
-# and reported at the others.
+# that delay less the top's mean arrival, which is judged at the setup and
+# the hold corner and reported at the others.
 set verdict PASS
 if {[info exists partition_master]} {
   set handle [open $partition_report]
@@ -204,7 +204,7 @@ if {[info exists partition_master]} {
   if {![llength $pins]} {
     fail "no $partition_master clock pins"
   }
-  set judged [expr {$corner eq $hold_corner}]
+  set judged [expr {$corner in $corners}]
   set worst 0.0
   set handle [open $report a]
   puts $handle [format "partition mean insertion at %s: %.1f ps, from %s" $corner $inner $partition_report]

@@ -26,7 +26,7 @@ build/%/reports/4_cts_clock.rpt: build/%/4_cts.odb ;
 
 # the top clocks the partitions early by their own insertion delay, and is
 # timed with their views from the clock tree on
-build/crp_top/4_cts.deps: build/crp_partition/reports/4_cts_clock.rpt \
+build/crp_top/4_cts.deps: flow/cts_top.tcl build/crp_partition/reports/4_cts_clock.rpt \
   $(foreach view,slow typical fast,build/crp_partition/views/crp_partition_$(view).lib)
 
 # global route and its repair

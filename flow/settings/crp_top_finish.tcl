@@ -14,28 +14,19 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_cluster_size 20
 set clock_cluster_diameter 40
 set macro_clock_buffer BUFx4_ASAP7_75t_L
-# The partitions' clock pins get a tree of their own after the flops' tree.
-# Their registers must see the top's mean arrival, so each pin is clocked
-# earlier by the partition's mean insertion delay, within the tolerance.
+# The partitions' clock pins and the top's registers hang on one trunk, whose
+# taps above the partitions drive both. Below each tap the top's registers are
+# delayed to meet the partitions' registers within the tolerance.
 set detached_clock_pins {crp_partition {clk}}
-set partition_spine_buffer BUFx12_ASAP7_75t_L
+set partition_spine_buffer BUFx16f_ASAP7_75t_L
 set partition_spine_height 3.0
-set partition_spine_segment 40.0
+set partition_spine_segment 100.0
 set partition_clock_tolerance 10
 set partition_delay_buffer BUFx4_ASAP7_75t_L
-# The arbiters, the credit counters, the capture gates and the return valid
-# and last flops sit at the centre of the strip and take the partitions'
-# requests, flit valid and port across half the die, while what they launch is
-# local, so they are clocked two buffers late. The return flops then stand
-# together near the mean arrival, as the port skew limit asks.
-set late_clock_pins {
-  g_port*.u_arbiter.*_reg/CLK 2
-  g_port*.u_credit.*_reg/CLK 2
-  u_xbar.g_port*.u_capture_gate.u_icg/CLK 2
-  u_xbar.ret_valid*_reg/CLK 2
-  u_xbar.ret_last*_reg/CLK 2
+set fine_delay_buffers {}
+foreach size {2 3 4 4f 5 6f 8 10 12} {
+  lappend fine_delay_buffers BUFx${size}_ASAP7_75t_L
 }
-set late_clock_buffer BUFx12_ASAP7_75t_L
 
 # timing repair
 # Scan mode stays at 0, because its reset bypass would join rst_n to
@@ -51,6 +42,9 @@ set hold_buffer_percent 40
 set routing_adjustments {M2 0.5 M3 0.3 M4 0.25 M5 0.2 M6 0.2 M7 0.2}
 set congestion_iterations 100
 set route_setup_margin 5
+# Two long nets between the partitions kept their slew misses through
+# extraction in run t07, so the repair leaves a margin.
+set route_slew_margin 10
 
 # detailed route
 set route_threads 12
