@@ -17,15 +17,18 @@ if {$step eq "global"} {
   report_stage 5_1_grt_initial
 
   # design rules with routed wires
-  repair_design
+  repair_design -slew_margin $route_slew_margin
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_design.rpt
 
   # timing with routed wires
+  # The hold buffers land on long wires, so the design rules are repaired
+  # again after them.
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin $route_setup_margin
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+  repair_design -slew_margin $route_slew_margin
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_timing.rpt

@@ -31,9 +31,10 @@ set hold_buffer_percent 40
 set routing_adjustments {M2 0.5 M3 0.3 M4 0.25 M5 0.2 M6 0.2}
 set congestion_iterations 100
 set route_setup_margin 15
+set route_slew_margin 0
 
 # detailed route
-set route_threads 8
+set route_threads 12
 set route_end_iteration 64
 
 # eco
