@@ -121,12 +121,53 @@ proc unannotated_wires {} {
   return $missing
 }
 
-# constraints of the built tree
-# The SDC comes between two reads of the parasitics, so that the register
-# nearest the mean arrival is chosen with its wires and the loads are timed.
+# port reference
+# The top's sign-off counts its port budgets from the register nearest the
+# mean arrival of the top's own registers, with the partitions as macros. The
+# flat netlist would add every partition register to that mean, so the clocks
+# are created first, the reference is chosen among the top's registers by the
+# same rule, and the SDC is read with that register in place of its own choice.
 read_parasitics
 set ::clock_tree_built 1
-attempt "read_sdc $sdc" {read_sdc $sdc}
+set handle [open $sdc]
+set text [read $handle]
+close $handle
+foreach line [split [string map [list "\\\n" " "] $text] \n] {
+  if {[regexp {^\s*create_clock\M} $line]} {
+    attempt "clock of $sdc" {eval $line}
+  }
+}
+set_propagated_clock [all_clocks]
+source /opt/signoff/sdc.tcl
+set substitutions {}
+dict for {clock pins} [::clock_arrival::latencies] {
+  set times {}
+  dict for {pin corners} $pins {
+    set name [get_full_name $pin]
+    if {[lsearch -exact $instances [lindex [split $name /] 0]] < 0} {
+      dict set times $name [lindex [dict values $corners] 0]
+    }
+  }
+  if {![dict size $times]} {
+    fail "clock $clock reaches no register of the top"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $times]] / [dict size $times]}]
+  set nearest [lindex [lsort -real -index 1 [lmap {name time} $times {list $name [expr {abs($time - $mean)}]}]] 0 0]
+  lappend substitutions "\[at_mean_arrival $clock\]" "\[list -clock $clock -reference_pin \[get_pins {$nearest}\]\]"
+  set handle [open $report a]
+  puts $handle [format "reference of %s: %s, %.1f ps from the mean of %d registers of the top" $clock $nearest \
+    [expr {([dict get $times $nearest] - $mean) * 1e12}] [dict size $times]]
+  close $handle
+}
+set flat_sdc [file rootname $report].sdc
+set handle [open $flat_sdc w]
+puts -nonewline $handle [string map $substitutions $text]
+close $handle
+
+# constraints of the built tree
+# The SDC comes between two reads of the parasitics, so that the loads are
+# timed with their wires.
+attempt "read_sdc $flat_sdc" {read_sdc $flat_sdc}
 read_parasitics
 set missing [unannotated_wires]
 if {[llength $missing]} {
