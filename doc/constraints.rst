@@ -34,6 +34,11 @@ the insertion delay.
 Every input, both clock ports included, is driven by ``BUFx4_ASAP7_75t_R``.
 The return outputs of the top carry 10 fF and every other output 5 fF.
 
+Both levels limit every net to 32 loads. A net of 92 loads passed its
+estimated slew and reached 364 ps at FF once routed, against the limit of
+320 ps. Placement builds the limit as buffer trees on the legal placement, and
+sign-off holds it as a design rule.
+
 Top-level budgets
 -----------------
 

@@ -183,8 +183,44 @@ plan alone.
        its partition pin, and the other eight are the partitions' halo.
      - Floorplan check of the top, sign-off's electrical and slack checks of
        the top
+   * - R14
+     - The credit counter's next value was chosen by ``forward``, which
+       depends on the capture of the owner's flit, and then compared for
+       saturation. The capture comes from a partition across the die, so the
+       path from ``u_part6/xb_valid`` to ``credit_count`` ran through thirteen
+       gates after 245 ps of wire and missed setup by 50.4 ps at SS (run
+       ``s03``).
+     - medium
+     - The counter, the window count and the forwarded credit are worked out
+       for each value of the release and the capture, saturated, and chosen
+       by them at the last multiplexer. The function is unchanged.
+     - Equivalence of the two counters by induction in Yosys, bench and
+       mutants at the top, top timing from the clock tree on
+   * - R15
+     - The partitions' clock pins had an H-tree of their own and the top's
+       registers a separate tree, balanced at FF. The two trees scale apart
+       between corners, so the partitions' registers stood 29.5 ps before the
+       top's mean at SS and 13.5 ps after it at FF (run ``s03``), and the
+       port budgets lost that margin.
+     - high
+     - One trunk from the clock port ends in a tap above each partition. Each
+       tap drives the partition's clock pin and the trees of the top's
+       registers and clock gates above it, which are delayed to meet the
+       partitions' registers at the mean of both corners. The trunk is shared,
+       so only the trees below the taps can scale apart.
+     - Clock balance at both levels and corners, flat timing
+   * - R16
+     - A net of 92 loads in the partition reached a routed slew of 364 ps at
+       FF against 320 ps, though its estimate passed under the flow's fanout
+       cap of 96 (run ``s03``).
+     - medium
+     - Both levels' constraints set a fanout limit of 32 loads, which
+       placement builds as buffer trees on the legal placement and sign-off
+       holds.
+     - Sign-off's electrical check at both levels
 
 Rows S1 to S5 come from a second review of the revised lock and credit
 protocol, made in the same way, and row R11 is a case that the first review
 left to the protocol model. Row R12 was found at the top's first global
-route, and row R13 at its first sign-off.
+route, row R13 at its first sign-off, and rows R14 to R16 at the first whole
+``make signoff``.
