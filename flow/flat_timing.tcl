@@ -159,9 +159,13 @@ dict for {clock pins} [::clock_arrival::latencies] {
     [expr {([dict get $times $nearest] - $mean) * 1e12}] [dict size $times]]
   close $handle
 }
+set text [string map $substitutions $text]
+if {[regexp {at_mean_arrival\s+\S+} $text left]} {
+  fail "no register of the top for '$left' in $sdc"
+}
 set flat_sdc [file rootname $report].sdc
 set handle [open $flat_sdc w]
-puts -nonewline $handle [string map $substitutions $text]
+puts -nonewline $handle $text
 close $handle
 
 # constraints of the built tree
