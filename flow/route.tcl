@@ -2,6 +2,21 @@ source flow/finish.tcl
 set step $::env(ROUTE_STEP)
 set ::clock_tree_built 1
 
+# design rules
+# A port that the SDC holds by case analysis in every mode, such as the top's
+# scan_mode, leaves its net out of repair_design, though sign-off still judges
+# its slew. Such ports are set free for the design rule repairs alone.
+proc repair_design_rules {} {
+  global route_slew_margin design_rule_ports
+  if {[llength $design_rule_ports]} {
+    unset_case_analysis [get_ports $design_rule_ports]
+  }
+  repair_design -slew_margin $route_slew_margin
+  if {[llength $design_rule_ports]} {
+    set_case_analysis 0 [get_ports $design_rule_ports]
+  }
+}
+
 # global route
 if {$step eq "global"} {
   open_stage $build/4_cts.odb
@@ -17,7 +32,7 @@ if {$step eq "global"} {
   report_stage 5_1_grt_initial
 
   # design rules with routed wires
-  repair_design -slew_margin $route_slew_margin
+  repair_design_rules
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_design.rpt
@@ -28,7 +43,7 @@ if {$step eq "global"} {
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin $route_setup_margin
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-  repair_design -slew_margin $route_slew_margin
+  repair_design_rules
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_timing.rpt

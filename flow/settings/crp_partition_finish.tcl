@@ -32,6 +32,7 @@ set routing_adjustments {M2 0.5 M3 0.3 M4 0.25 M5 0.2 M6 0.2}
 set congestion_iterations 100
 set route_setup_margin 15
 set route_slew_margin 0
+set design_rule_ports {}
 
 # detailed route
 set route_threads 12

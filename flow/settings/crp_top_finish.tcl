@@ -45,6 +45,9 @@ set route_setup_margin 5
 # Two long nets between the partitions kept their slew misses through
 # extraction in run t07, so the repair leaves a margin.
 set route_slew_margin 10
+# scan_mode is 0 in the functional SDC and 1 in shift, and its chain of wire
+# buffers to the eight partitions reached 339 ps of slew at global route.
+set design_rule_ports {scan_mode}
 
 # detailed route
 set route_threads 12
