@@ -180,6 +180,24 @@ figure that rests on the register file's typical-only model is an estimate.
      - 
      - 0 at both levels
      - 3,466 of cells, partition
+   * - ``p09``
+     - crp_partition
+     - detailed route and final, fanout limit of 32
+     - +40.7
+     - 0
+     - +2.0 at FF
+     - 0
+     - 0
+     - 4,581, 60% of the core
+   * - ``t08``
+     - crp_top
+     - global route, shared clock trunk
+     - +5.7
+     - 0
+     - +10.0 at FF
+     - 0
+     - 
+     - 
    * - ``b01``
      - crp_top
      - four-state reset simulation
