@@ -181,10 +181,15 @@ clocked with the top's.
 Insertion delay is taken from the top's clock pin to the registers' clock
 pins, and within a partition from the partition's ``clk`` pin, with the
 extracted parasitics of ``s03``. The spread is the earliest and latest
-register and the skew between them. The top's latest ``clk``
-registers are its arbiters, credit counters and return valid and last
-flops. They take their inputs across half the die, so they are clocked two
-buffers late on purpose.
+register and the skew between them.
+
+From the run after ``s03`` on, one trunk of ``BUFx16f`` repeaters runs from
+the ``clk`` port to a tap above each partition. Each tap drives the
+partition's ``clk`` pin and the tree of the top's registers above that
+partition, and each clock gate of the top hangs one trunk level higher. The
+top's trees are delayed until their registers meet the partitions' registers
+at SS and FF, so both share the trunk and no register of the top is clocked
+late on purpose.
 
 ================================ ======== ========== ================ ==========
 Clock and registers              Corner   Mean (ps)  Spread (ps)      Skew (ps)

@@ -205,6 +205,15 @@ scan shift both clocks run at 10 ns. Every clock carries 30 ps of
 setup and 8 ps of hold uncertainty. Clock gates are the kit's ICG cell behind
 ``crp_clock_gate``.
 
+The top's ``clk`` tree is one trunk from the port to a tap above each
+partition's ``clk`` pin. Each tap drives that pin and the tree of the top's
+registers above the partition, and each clock gate of the top takes a buffer
+one trunk level higher. The top's trees are delayed until their registers
+arrive with the partitions' registers, which lie the partition's own
+insertion delay below the pin, at both SS and FF. Since the trunk is shared,
+only the trees below the taps can scale apart between the corners, and no
+register is clocked late on purpose.
+
 The register request crosses into ``clk`` and the acknowledge into ``reg_clk``
 through two-flop synchronizers (``crp_sync``). Address, write data and read
 data are held stable while the request or acknowledge is high and cross as
