@@ -56,3 +56,31 @@ scan-shift-selftest: scan-shift-crp_partition tests/faults/break_chain.py
 	cat build/crp_partition/scan_sim/selftest/result.log
 	grep -q "SCAN FAIL: 1 of 8 chains" build/crp_partition/scan_sim/selftest/result.log
 	grep -q "SCAN chain 3:" build/crp_partition/scan_sim/selftest/result.log
+
+# credit counter equivalence
+# tests/cases/crp_credit_before.sv is the counter of run s03, taken from the
+# repository's history with its module renamed. The restructured counter must
+# match it state for state. CREDIT_EQUIVALENCE_DESIGN names a faulty copy to
+# show the check failing.
+CREDIT_EQUIVALENCE_DESIGN ?= rtl/crp_credit.sv
+CREDIT_EQUIVALENCE_DIR ?= build/checks/credit_equivalence
+.PHONY: check-credit-equivalence credit-equivalence-selftest
+
+check-credit-equivalence: tests/cases/crp_credit_before.sv $(CREDIT_EQUIVALENCE_DESIGN)
+	mkdir -p $(CREDIT_EQUIVALENCE_DIR)
+	yosys -q -l $(CREDIT_EQUIVALENCE_DIR)/equivalence.log \
+	  -p "read_slang tests/cases/crp_credit_before.sv $(CREDIT_EQUIVALENCE_DESIGN) --top crp_credit_before --top crp_credit" \
+	  -p "proc; opt_clean; async2sync; equiv_make crp_credit_before crp_credit equiv; hierarchy -top equiv" \
+	  -p "equiv_simple -seq 2; equiv_induct -seq 2; equiv_status -assert" > /dev/null
+	grep -E "Equivalence successfully proven" $(CREDIT_EQUIVALENCE_DIR)/equivalence.log
+
+# the check must fail on a counter that forwards two credits at once
+credit-equivalence-selftest:
+	mkdir -p build/checks/credit_equivalence_selftest
+	sed 's/count_with_pulse - 7.d1;/count_with_pulse - 7'"'"'d2;/' rtl/crp_credit.sv \
+	  > build/checks/credit_equivalence_selftest/crp_credit.sv
+	if $(MAKE) --no-print-directory check-credit-equivalence \
+	    CREDIT_EQUIVALENCE_DESIGN=build/checks/credit_equivalence_selftest/crp_credit.sv \
+	    CREDIT_EQUIVALENCE_DIR=build/checks/credit_equivalence_selftest > /dev/null 2>&1; then \
+	  echo "check-credit-equivalence passed a faulty counter"; exit 1; fi
+	grep -q "unproven" build/checks/credit_equivalence_selftest/equivalence.log
