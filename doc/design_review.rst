@@ -194,8 +194,9 @@ plan alone.
      - The counter, the window count and the forwarded credit are worked out
        for each value of the release and the capture, saturated, and chosen
        by them at the last multiplexer. The function is unchanged.
-     - Equivalence of the two counters by induction in Yosys, bench and
-       mutants at the top, top timing from the clock tree on
+     - ``make check-credit-equivalence`` (the two counters equal by
+       induction), bench and mutants at the top, top timing from the clock
+       tree on
    * - R15
      - The partitions' clock pins had an H-tree of their own and the top's
        registers a separate tree, balanced at FF. The two trees scale apart
