@@ -198,6 +198,15 @@ figure that rests on the register file's typical-only model is an estimate.
      - 0
      - 
      - 
+   * - ``s04``
+     - both
+     - whole sign-off run after the closure fixes, partition SIGNOFF PASS
+     - +40.7 partition
+     - 0
+     - +2.0 partition
+     - 0
+     - 0 judged on 36 of 91 windows, partition
+     - 3,421 of cells, partition
    * - ``b01``
      - crp_top
      - four-state reset simulation

@@ -1,0 +1,81 @@
+Run s04: the recorded make signoff after the closure fixes
+==========================================================
+
+``make signoff THREADS=8 PNR_THREADS=8 SIGNOFF_THREADS=4 SIGNOFF_FLAGS=--record``
+ran once from a clean checkout of commit ``4c6d388`` with an empty build
+folder. It built the partition and the top to GDS with the ECO stage on, ran
+``signoff run`` on both levels and then the project's own checks. The detailed
+routes ran on their pinned 12 threads. ``runs/signoff.csv`` holds the figures
+of both sign-offs.
+
+The changes since ``s03`` are the fanout limit of 32 in every SDC (review case
+R16, run ``p09``), the credit counter's precomputed next state (R14), the
+top's shared clock trunk with no late clock (R15, run ``t08``), a second
+repair of the design rules at global route with ``scan_mode`` set free for it,
+and flat timing with the top's own port reference.
+
+Partition
+---------
+
+The partition's stages gave the same figures as ``p09``, and the ECO stage
+found nothing to repair and kept the routed database.
+
+::
+
+    worst slack max 73.5
+    4_cts: setup WNS 40.5 ps TNS 0.0 ps at SS, hold 7.0 ps at FF and 23.3 ps at SS, 0 design rule misses
+    5_1_grt: setup WNS 20.7 ps TNS 0.0 ps at SS, hold 10.0 ps at FF and 24.9 ps at SS, 0 design rule misses
+    [INFO DRT-0199]   Number of violations = 8370.   (first pass)
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 08:53:27, elapsed time = 00:55:20
+    eco: nothing to repair
+    6_final: setup WNS 40.7 ps TNS 0.0 ps at SS, hold 2.0 ps at FF and 21.5 ps at SS, 0 design rule misses
+    SIGNOFF PASS crp_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The partition is signed off. Every check that applies passed, among them
+slack, electrical, clocks, power, IR drop, DRC, LVS, equivalence, gatesim,
+the bench, coverage and mutants, and the die-area goal.
+
+============== ======================================================= ================
+Check          Figure                                                  Limit
+============== ======================================================= ================
+setup          +40.7 ps at SS, ``u_packer.below[17]_reg`` to           0 ps
+               ``u_header_queue.read_pointer[1][0]_reg``
+hold           +2.0 ps at FF, ``u_encoder.out_unit_data[246]_reg`` to  0 ps
+               a bank's write data (estimate, typical-only bank model)
+slew           291.1 ps at SS, 0 pins over                             320 ps
+fanout         32, 0 pins over                                         32
+port skew      15.6 ps at SS                                           45.5 ps
+clock slew     35.2 ps at TT                                           60 ps
+power          36.82 mW at TT on the workload (estimate)               
+IR drop        0.623% on VDD, 0.619% on VSS (estimate)                 0.7%
+DRC            0 markers judged on 36 of the die's 91 windows          
+die area       8,085.8 um2                                             8,100 um2
+============== ======================================================= ================
+
+The DRC deck ran on 36 of the 91 windows that sign-off draws, and 12,560
+markers in 15 rules that the kit's stock blocks break too are not judged.
+The worst hold path ends on the register file's write data, whose 50 ps hold
+time comes from its typical view alone.
+
+::
+
+    Startpoint: u_packer.below[17]_reg (rising edge-triggered flip-flop clocked by clk)
+    Endpoint: u_header_queue.read_pointer[1][0]_reg (rising edge-triggered flip-flop clocked by clk)
+                    0.0303    0.0018    0.2327 ^ u_packer.below[17]_reg/CLK (SDFHx1_ASAP7_75t_L)
+         7    9.6514    0.1020    0.1115    0.3442 v u_packer.below[17]_reg/QN (SDFHx1_ASAP7_75t_L)
+        13   10.2083    0.0750    0.0753    0.5312 ^ _17686_/Y (AND5x2_ASAP7_75t_L)
+         8   12.6216    0.1192    0.0723    0.9019 v _17298_/Y (AO21x1_ASAP7_75t_L)
+                        0.0325    0.0000    1.0221 ^ u_header_queue.read_pointer[1][0]_reg/D (SDFHx1_ASAP7_75t_L)
+                                            1.0628   data required time
+                                            0.0407   slack (MET)
+
+    Startpoint: u_encoder.out_unit_data[246]_reg (rising edge-triggered flip-flop clocked by clk)
+    Endpoint: u_staging.g_lane[3].u_bank.u_ram (rising edge-triggered flip-flop clocked by clk)
+                        0.0385    0.0122    0.2178 v u_staging.g_lane[3].u_bank.u_ram/wdata_in[54] (fakeregfile_128x64)
+         2   50.4133    0.0786    0.0512    0.1583 ^ clkbuf_macro_02350/Y (BUFx4_ASAP7_75t_L)
+                                  0.0500    0.2159   library hold time
+                                            0.0020   slack (MET)
+
+These are signoff's reports of the functional mode, setup at SS and hold at
+FF, shortened to the lines that carry the path's ends and its largest steps.
