@@ -25,15 +25,17 @@ set design_rules [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_
 puts [format "eco: setup %.1f ps, hold %.1f ps, %d design rule misses" $setup $hold $design_rules]
 
 # switch
-if {[info exists ::env(ECO)] && !$::env(ECO)} {
+if {[info exists ::env(ECO)] && $::env(ECO) eq "0"} {
   puts "eco: switched off, the routed database is kept"
   keep_routed
   exit
 }
 
 # A routed database that meets sign-off's bars is kept as it is. The margins
-# apply only to the repair.
-if {$setup >= 0 && $hold >= 0 && $design_rules == 0} {
+# apply only to the repair. ECO=force repairs to the margins all the same,
+# which tries the stage on a clean database.
+set force [expr {[info exists ::env(ECO)] && $::env(ECO) eq "force"}]
+if {!$force && $setup >= 0 && $hold >= 0 && $design_rules == 0} {
   puts "eco: nothing to repair"
   keep_routed
   exit
@@ -134,24 +136,114 @@ dict for {name net} $rerouted {
 }
 puts "eco: [llength $moved] cells placed or moved, [dict size $neighbours] beside them, [dict size $rerouted] nets routed again"
 global_route -end_incremental -congestion_report_file $build/reports/5_eco_congestion.rpt
+set start [clock seconds]
+
+# area of the change
+# The router initialises every region of its gcell grid in its first passes,
+# even when only a few nets lack wires, and on this kit that costs as much as
+# a full route. The grid is therefore cut down for the route to the box of
+# the unrouted nets' guides, widened by a margin on the grid's own lines, and
+# put back afterwards.
+proc unrouted_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getTermCount] > 1 && [$net getWire] eq "NULL"} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+proc unrouted_area {margin} {
+  set area {}
+  foreach net [unrouted_nets] {
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      set edges [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {$area eq {}} {
+        set area $edges
+      } else {
+        set area [list {*}[lmap a [lrange $area 0 1] b [lrange $edges 0 1] {expr {min($a, $b)}}] \
+          {*}[lmap a [lrange $area 2 3] b [lrange $edges 2 3] {expr {max($a, $b)}}]]
+      }
+    }
+  }
+  if {$area eq {}} {
+    error "eco: no unrouted net has guides"
+  }
+  lassign $area x0 y0 x1 y1
+  return [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+}
+
+# shapes of a net, to tell which wires the route changed
+proc wire_shapes {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set shapes {}
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        lappend shapes [list via {*}[$shape getViaXY]]
+      } else {
+        lappend shapes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  return [lsort -unique $shapes]
+}
 
 # detailed route of the changed nets
 # The router can still stop on a pin that lost its access points (DRT-1231).
 # The wires of that pin's cell are then removed too and the route is run
 # again.
-set_thread_count $route_threads
+set_thread_count [expr {min($threads, $route_threads)}]
+set margin [expr {round($eco_route_margin * [$block getDbUnitsPerMicron])}]
+set grid [$block getGCellGrid]
+set grid_x [$grid getGridPatternX 0]
+set grid_y [$grid getGridPatternY 0]
 for {set attempt 1} {1} {incr attempt} {
+  set area [unrouted_area $margin]
+  set window {}
+  foreach pattern [list $grid_x $grid_y] low [lrange $area 0 1] high [lrange $area 2 3] {
+    lassign $pattern origin count step
+    set first [expr {max(0, int(floor(($low - $origin) / double($step))))}]
+    set last [expr {min($count, int(ceil(($high - $origin) / double($step))))}]
+    lappend window [list [expr {$origin + $first * $step}] [expr {$last - $first}] $step]
+  }
+  set area [list [lindex $window 0 0] [lindex $window 1 0] \
+    [expr {[lindex $window 0 0] + [lindex $window 0 1] * [lindex $window 0 2]}] \
+    [expr {[lindex $window 1 0] + [lindex $window 1 1] * [lindex $window 1 2]}]]
+  puts "eco: [llength [unrouted_nets]] nets without wires on attempt $attempt, route in [lindex $window 0 1] x [lindex $window 1 1] of [lindex $grid_x 1] x [lindex $grid_y 1] gcells"
+  set shapes_before {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      dict set shapes_before [$net getName] [wire_shapes $net]
+    }
+  }
+  $grid resetGrid
+  $grid addGridPatternX {*}[lindex $window 0]
+  $grid addGridPatternY {*}[lindex $window 1]
   utl::teeStringBegin
   set failed [catch {
     detailed_route -output_drc $build/reports/5_eco_drc.rpt -droute_end_iter $eco_route_end_iteration -verbose 1
   } message]
   set output [utl::teeStringEnd]
+  $grid resetGrid
+  $grid addGridPatternX {*}$grid_x
+  $grid addGridPatternY {*}$grid_y
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
   if {!$failed} {
     break
   }
   if {![llength $pins] || $attempt >= $eco_route_attempts} {
-    puts "eco: the route stopped on attempt $attempt, the routed database is kept"
+    puts "eco: the route stopped on attempt $attempt ($message), the routed database is kept"
     keep_routed
     exit
   }
@@ -166,6 +258,22 @@ for {set attempt 1} {1} {incr attempt} {
     puts "eco: $pin has no access point, the wires of its cell are removed"
   }
 }
+puts [format "eco: detailed route in %.1f minutes" [expr {([clock seconds] - $start) / 60.0}]]
+
+# nets that the route changed
+set changed {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial] || [$net getTermCount] < 2} {
+    continue
+  }
+  if {[$net getWire] eq "NULL"} {
+    error "eco: net $name has no wire after the route"
+  }
+  if {![dict exists $shapes_before $name] || [dict get $shapes_before $name] ne [wire_shapes $net]} {
+    dict set changed $name 1
+  }
+}
 
 # A route that ends with violations is not written. The stage then keeps the
 # routed database with the misses that sign-off will report.
@@ -174,10 +282,46 @@ if {![llength $counts]} {
   error "eco: the router reported no violation count"
 }
 set violations [lindex $counts end]
-if {$violations > 0} {
-  puts "eco: $violations violations left after routing, the routed database is kept"
+
+# The router's count covers its own grid, so the area is checked again with
+# the whole grid in place. A marker that involves no changed net was already
+# in the routed database.
+drt::check_drc -output_file $build/reports/5_eco_check.rpt -box $area
+set new 0
+set old 0
+set handle [open $build/reports/5_eco_check.rpt]
+foreach line [split [read $handle] \n] {
+  if {[regexp {^\s*srcs:(.*)} $line -> sources]} {
+    set touched 0
+    foreach source $sources {
+      if {[regexp {^net:(.+)$} $source -> name] && [dict exists $changed $name]} {
+        set touched 1
+      }
+    }
+    if {$touched} {
+      incr new
+    } else {
+      incr old
+    }
+  }
+}
+close $handle
+puts "eco: [dict size $changed] nets changed, router $violations violations, check $new markers on changed nets and $old others"
+if {$violations > 0 || $new > 0} {
+  puts "eco: violations left after routing, the routed database is kept"
   keep_routed
   exit
 }
 check_antennas -report_file $build/reports/5_eco_antennas.rpt
 write_db $build/5_eco.odb
+
+# timing on the new wires
+# Extraction drops the router's patches, so it follows the database and its
+# session writes no other.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build/5_eco.spef
+read_parasitics $build/5_eco.spef
+read_constraints
+read_parasitics $build/5_eco.spef
+report_stage 5_eco_after

@@ -3,7 +3,8 @@ KLAYOUT ?= klayout
 # for sign-off, from its final database and parasitics (final).
 PARTITION_VIEWS ?= place
 
-# ECO=0 passes the routed database through the ECO stage unchanged.
+# ECO=0 passes the routed database through the ECO stage unchanged, and
+# ECO=force repairs it to the stage's margins even when it meets sign-off's bars.
 ECO ?= 1
 finish_run = LEVEL=$* BUILD_DIR=build/$* KIT_DIR=$(KIT_DIR) THREADS=$(PNR_THREADS) FLOW_HOME=$(FLOW_HOME) ECO=$(ECO)
 finish_log = > build/$*/logs/$(notdir $@).log 2>&1 || { tail -n 30 build/$*/logs/$(notdir $@).log; exit 1; }

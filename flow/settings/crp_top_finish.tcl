@@ -61,6 +61,9 @@ set eco_setup_margin 0
 set eco_hold_margin 5
 set eco_neighbour_reach 1.0
 set eco_route_attempts 3
+# The ECO route's gcell window reaches this far past the unrouted nets'
+# guides: three and a half gcells, the reach of the router's repair regions.
+set eco_route_margin 2.0
 # a router still stuck after this many passes will not converge
 set eco_route_end_iteration 24
 
