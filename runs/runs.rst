@@ -180,6 +180,15 @@ figure that rests on the register file's typical-only model is an estimate.
      - 
      - 0 at both levels
      - 3,466 of cells, partition
+   * - ``e01``
+     - crp_partition
+     - ECO stage on a copy of a new route, ``ECO=force``, windowed route stopped at 30% of its first pass
+     - +40.7 (routed)
+     - 0
+     - +2.0 at FF (routed)
+     - 
+     - 0 router violations (routed)
+     - 
    * - ``b01``
      - crp_top
      - four-state reset simulation
