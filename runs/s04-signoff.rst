@@ -79,3 +79,42 @@ time comes from its typical view alone.
 
 These are signoff's reports of the functional mode, setup at SS and hold at
 FF, shortened to the lines that carry the path's ends and its largest steps.
+
+Top
+---
+
+The top was synthesized with the restructured credit counter and built on
+the partition's final views. Its tree stage balanced the top's registers to
+the partitions' as in ``t08``, with 36 delay buffers below the taps.
+
+::
+
+    worst slack max 18.6
+    cts: top's mean arrival at SS 476.7 ps, partitions' registers 481.8 ps
+    cts: top's mean arrival at FF 310.1 ps, partitions' registers 304.9 ps
+    4_cts: setup WNS 4.7 ps TNS 0.0 ps at SS, hold 9.1 ps at FF and 21.2 ps at SS, 0 design rule misses
+    5_1_grt: setup WNS 5.0 ps TNS 0.0 ps at SS, hold 10.1 ps at FF and 32.1 ps at SS, 0 design rule misses
+    [INFO DRT-0199]   Number of violations = 5389.   (first pass)
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 06:41:19, elapsed time = 00:38:25
+    5_eco_before: setup WNS -12.7 ps TNS -12.7 ps at SS, hold -4.6 ps at FF and 17.9 ps at SS, 3 design rule misses
+    eco: 22 cells placed or moved, 125 beside them, 245 nets routed again
+    [INFO DRT-0199]   Number of violations = 413.   (first pass of the ECO route)
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 05:28:42, elapsed time = 00:32:44
+    6_final: setup WNS -2.5 ps TNS -2.5 ps at SS, hold 4.4 ps at FF and 25.7 ps at SS, 3 design rule misses
+
+Global route again needed 13 extra passes and ended with M2 at 31%. The
+routed top missed setup by 12.7 ps at one endpoint and hold by 4.6 ps at FF,
+and kept three slew misses on placement buffers. The ECO stage, as it stood
+before the window of ``e01``, inserted 21 hold buffers and resized one cell.
+Its route again worked through the whole block, but on the top it converged,
+from 413 violations after the first pass to none in 32.7 minutes. The three
+slew misses stayed. The tree stage inserted 555 hold buffers, global route 39
+and the ECO stage 21.
+
+The worst setup path of the flow's final report runs from ``u_part6/xb_port[0]``
+through the capture of port 3, the forward decision and two placement buffers
+to ``g_port[3].u_credit.xb_credit[5]_reg``, which stands near partition 5. The
+capture now meets the credit counter at its last multiplexer, but the
+forwarded credit register still takes it through four gates and a long wire.
