@@ -8,9 +8,9 @@ top's own logic in a strip above them. The ports and registers are specified
 in the interface specification, and the constraints are derived in *Timing
 constraints*.
 
-The design is not signed off. The figures below come from the recorded
-``make signoff`` run ``s03`` and its layouts ``p08`` (partition) and ``t07``
-(top), unless another run is named. They will change with the next run.
+The block is not signed off. The partition is, and the top is not. The
+figures below come from the recorded ``make signoff`` run ``s04`` unless
+another run is named.
 Every figure that rests on the register file's typical-only model is marked
 as an estimate.
 
@@ -59,8 +59,8 @@ Every SDC file sources the sign-off command's helper, whose
 ``at_mean_arrival`` returns the reference of each port delay (section Port
 budgets). A tool without that helper needs the same reference set by hand.
 
-No recorded run has written this set yet. The first run after ``s03`` will
-be the first to do so.
+The recorded run ``s04`` wrote this set, 17 files, and ``make views`` passed
+on it.
 
 Outline
 -------
@@ -163,9 +163,10 @@ since their drops add.
 ========== ======= ============================================== =========
 Level      Share   Result                                         Run
 ========== ======= ============================================== =========
-partition  0.7%    0.622%, an estimate, since each bank is taken  ``s03``
+partition  0.7%    0.623%, an estimate, since each bank is taken  ``s04``
                    at 1.5 mW for want of a corner model
-top        1.8%    not measured (see Open items)                  ``s03``
+top        1.8%    7.96% on VDD, 11.86% on VSS, an estimate, with ``s04``
+                   each partition at its own 36.82 mW
 ========== ======= ============================================== =========
 
 Clocks
@@ -180,37 +181,33 @@ clocked with the top's.
 
 Insertion delay is taken from the top's clock pin to the registers' clock
 pins, and within a partition from the partition's ``clk`` pin, with the
-extracted parasitics of ``s03``. The spread is the earliest and latest
+extracted parasitics of ``s04``. The spread is the earliest and latest
 register and the skew between them.
 
-From the run after ``s03`` on, one trunk of ``BUFx16f`` repeaters runs from
-the ``clk`` port to a tap above each partition. Each tap drives the
-partition's ``clk`` pin and the tree of the top's registers above that
-partition, and each clock gate of the top hangs one trunk level higher. The
-top's trees are delayed until their registers meet the partitions' registers
-at SS and FF, so both share the trunk and no register of the top is clocked
-late on purpose.
+One trunk of ``BUFx16f`` repeaters runs from the ``clk`` port to a tap above
+each partition. Each tap drives the partition's ``clk`` pin and the tree of
+the top's registers above that partition, and each clock gate of the top
+hangs one trunk level higher. The top's trees are delayed until their
+registers meet the partitions' registers at SS and FF, so both share the
+trunk and no register of the top is clocked late on purpose.
 
 ================================ ======== ========== ================ ==========
 Clock and registers              Corner   Mean (ps)  Spread (ps)      Skew (ps)
 ================================ ======== ========== ================ ==========
-``clk``, top registers           SS       577.3      503.3 to 800.3   297.0
-``clk``, top registers           TT       426.1
-``clk``, top registers           FF       338.4      297.9 to 533.4   235.4
-``clk``, partitions' registers   SS                  547.8 to 573.2
-``clk``, partitions' registers   FF                  331.0 to 351.9
-``reg_clk``, top registers       SS       69.3       67.4 to 72.2     4.9
-``reg_clk``, top registers       TT       50.7
-``reg_clk``, top registers       FF       40.4       38.9 to 42.7     3.8
-``clk`` within a partition       SS       217.5      207.4 to 236.0   28.7
-``clk`` within a partition       TT       159.2
-``clk`` within a partition       FF       127.0      117.5 to 141.3   23.8
+``clk``, top registers           SS       468.7      447.7 to 492.2   44.5
+``clk``, top registers           FF       300.5      288.7 to 320.2   31.4
+``clk``, partitions' registers   SS       472.5      468.2 to 475.9
+``clk``, partitions' registers   FF       297.7      294.5 to 301.0
+``reg_clk``, top registers       SS       74.1       70.2 to 77.3     7.1
+``reg_clk``, top registers       FF       44.9       41.1 to 47.6     6.6
+``clk`` within a partition       SS       215.3      206.0 to 231.0   25.0
+``clk`` within a partition       FF       125.2      115.3 to 140.0   24.7
 ================================ ======== ========== ================ ==========
 
-The SS and FF rows come from the clock balance check of ``s03`` and the TT
-means from its sign-off. At TT only the mean was recorded. The partitions'
-registers stand 4.0 to 29.5 ps before the top's mean at SS and 7.3 ps before
-to 13.5 ps after it at FF.
+The rows come from the clock balance check of ``s04``. The partitions'
+registers are given by each partition's clock pin plus its mean insertion,
+and stand 0.5 ps before to 7.2 ps after the top's mean at SS and 6.1 ps
+before to 0.5 ps after it at FF.
 
 Port budgets
 ------------
@@ -368,29 +365,24 @@ Physical-only cells and macros are not counted in the share, and
 counted as a macro. For each file it prints the instance count, the Vt mix
 and the share, and it ends with ``CELL LIST PASS`` or ``CELL LIST FAIL``
 (exit status 0 or 1). ``selftest`` runs ``check`` on two bad netlists of the
-repository, which must fail. The check of ``s03`` passed on every netlist
-and database of both levels, with 0.0% SLVT in the partition (3 of 21,655
-cells) and 0.9% at the top (186 of 21,294).
+repository, which must fail. The check of ``s04`` passed on every netlist
+and database of both levels, with 0.0% SLVT in the partition (0 of 21,708
+cells) and 0.4% at the top (89 of 21,651).
 
 Open items
 ----------
 
-These stand at ``s03``. The first four are on the sign-off pending list.
+These stand at ``s04``. The first three are on the sign-off pending list.
 
-- The top misses setup by 50.4 ps at SS on 66 endpoints, from the far
-  partitions' outputs to the credit counters, and port skew (134.7 ps
-  against 45.5 ps) and clock slew (142.9 ps against 60 ps at TT) at its
-  late-clocked registers.
-- The partition has 61 pins over the 320 ps slew limit at FF, worst
-  364 ps, all loads of one net of 92 loads (runs ``p08`` and ``s03``).
-- Flat timing of the top with its partitions misses setup by 52.9 ps at SS,
-  on the same path as the top's sign-off, and hold by 19.2 ps at FF on the
-  slice input registers. The partitions' clock is 13.5 ps late at FF against
-  a tolerance of 10 ps.
-- The top's power and static drop are not measured, because the locked
-  limits give the register file's power as a macro of the top.
+- The top misses setup by 2.5 ps at SS on one endpoint, the forwarded credit
+  register of port 3 for partition 5.
+- Three partition inputs at the top, driven by ``BUFx2`` buffers over about
+  180 um, exceed the 320 ps slew limit, worst 350.7 ps at SS.
+- The top's static drop is 7.96% on VDD and 11.86% on VSS against its share
+  of 1.8%.
 - The register file has no layout. Its instances are empty cells named
   ``fakeregfile_128x64`` in both GDS files, and the chip must supply that
   cell's layout.
-- The ECO stage is bypassed (``ECO=0``), since its route does not converge on
-  a routed partition (run ``p08``).
+- The ECO stage's route works through the whole block. It converged on the
+  top of ``s04``, and its windowed form has not yet converged on a partition
+  (run ``e01``).

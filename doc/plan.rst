@@ -440,19 +440,26 @@ its run in the run table. The rest are still estimates.
 ============================== ============================================= =========
 Figure                         Result                                        Run
 ============================== ============================================= =========
-cells, partition               16,681 at depth 28 (plan: about 25,000)       ``s03``
-cells, top's own logic         13,829 (plan: about 15,000)                   ``s03``
-partition outline              63.18 x 127.98 um, 54.00% at the start,       ``p03``,
-                               60% final                                     ``p08``
-die outline                    579.852 x 194.670 um, channels 10.26 um       ``t07``
-partition insertion delay      217.5 ps at SS, 127.0 ps at FF (mean)         ``s03``
-partition static drop          0.622% (limit 0.7%)                           ``s03``
-partition power                36.8 mW in the workload run                   ``s03``
-latencies                      14 and 4 cycles (targets 14 and 5)            ``s03``
+cells, partition               16,681 after synthesis and 21,708 standard    ``s04``
+                               cells final at depth 28 (plan: about 25,000)
+cells, top's own logic         13,957 after synthesis and 21,651 standard    ``s04``
+                               cells final (plan: about 15,000)
+cells, whole block             about 195,300 standard cells final (plan:     ``s04``
+                               about 215,000)
+partition outline              63.18 x 127.98 um, 54.00% at the start,       ``s04``
+                               60% final
+die outline                    579.852 x 194.670 um, channels 10.26 um       ``s04``
+partition insertion delay      215.3 ps at SS, 125.2 ps at FF (mean)         ``s04``
+top insertion delay            468.7 ps at SS, 300.5 ps at FF (mean)         ``s04``
+partition static drop          0.623% (limit 0.7%)                           ``s04``
+top static drop                7.96% on VDD, 11.86% on VSS (limit 1.8%)      ``s04``
+partition power                36.8 mW in the workload run                   ``s04``
+block power                    303.4 mW in the workload run                  ``s04``
+latencies                      14 and 4 cycles (targets 14 and 5)            ``s04``
 credit loop                    100 sectors per 100 cycles with six credits   ``b02``
 ============================== ============================================= =========
 
 Still estimates: every SRAM figure, since the register file has a typical
-model only. Flat timing of ``s03`` measured the partition port budgets on one
-build for the first time, and the slice interface and the partitions'
-outputs to the far credit counters do not yet close (``runs/s03-signoff.rst``).
+model only, and with them both power figures and both static drops. Flat
+timing of ``s04`` passes the partition port budgets in both modes at SS and
+FF on one build (``runs/s04-signoff.rst``).

@@ -200,12 +200,13 @@ figure that rests on the register file's typical-only model is an estimate.
      - 
    * - ``s04``
      - both
-     - whole sign-off run after the closure fixes, partition SIGNOFF PASS
-     - +40.7 partition
+     - whole sign-off run after the closure fixes, partition SIGNOFF PASS,
+       top SIGNOFF FAIL on setup, slew and static drop
+     - +40.7 partition, -2.5 top
+     - 0 partition, -2.5 top
+     - +2.0 partition, +4.4 top
      - 0
-     - +2.0 partition
-     - 0
-     - 0 judged on 36 of 91 windows, partition
+     - 0 judged at both levels
      - 3,421 of cells, partition
    * - ``e01``
      - crp_partition
@@ -247,6 +248,6 @@ figure that rests on the register file's typical-only model is an estimate.
 ``c01`` records each of the project's own checks failing on a bad input.
 The records are in this folder, one file a run, with the placement pictures
 ``crp_partition_place.png`` and ``crp_top_place.png`` of ``p03`` and ``t01``
-and the final layout pictures ``crp_partition_final.png`` of ``p08`` and
-``crp_top_final.png`` of ``t07``. ``signoff.csv`` holds the figures of the
-whole sign-off run ``s03``.
+and the final layout pictures ``crp_partition_final.png`` and
+``crp_top_final.png`` of ``s04``. ``signoff.csv`` holds the figures of the
+whole sign-off run ``s04``.

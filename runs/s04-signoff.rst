@@ -118,3 +118,119 @@ through the capture of port 3, the forward decision and two placement buffers
 to ``g_port[3].u_credit.xb_credit[5]_reg``, which stands near partition 5. The
 capture now meets the credit counter at its last multiplexer, but the
 forwarded credit register still takes it through four gates and a long wire.
+
+::
+
+    SIGNOFF FAIL crp_top (not signed off): 26 passed; failed: ir, slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top is not signed off. Its three misses had no pending row when the run
+started, so the verdict reads FAIL, and each now has one.
+
+============== ======================================================= ================
+Check          Figure                                                  Limit
+============== ======================================================= ================
+setup          -2.5 ps at SS on 1 of 6,291 endpoints,                  0 ps
+               ``u_part6/xb_port[0]`` to
+               ``g_port[3].u_credit.xb_credit[5]_reg``
+hold           +4.4 ps at FF, ``u_xbar.ret_flit[710]_reg`` to the      0 ps
+               scan input of ``u_xbar.ret_flit[454]_reg``
+slew           350.7 ps at SS, 3 pins over                             320 ps
+port skew      23.5 ps at SS, 20.5 at TT, 19.6 at FF                   45.5 ps
+clock slew     45.0 ps at TT                                           60 ps
+power          303.4 mW at TT on the workload, each partition at       
+               36.82 mW (estimate)
+IR drop        7.96% on VDD at ``u_part0``, 11.86% on VSS at           1.8%
+               ``u_part7`` (estimate)
+DRC            0 markers judged on 232 of the die's 1,160 windows      
+die area       112,880 um2                                             113,000 um2
+============== ======================================================= ================
+
+Port skew and clock slew, the misses of ``s03`` at 134.7 and 142.9 ps, now
+pass, since no port register is clocked late. The levels check passed with
+the partition's SIGNOFF PASS. The DRC deck ran on 232 of 1,160 windows, and
+93,570 markers in 18 rules that the kit's stock blocks break too are not
+judged. LVS, routing, equivalence, crossings, structure, gatesim, the bench,
+coverage, mutants and the five goals pass.
+
+The three slew misses are ``BUFx2`` placement buffers, each driving one
+partition input, ``cfg_enable`` of ``u_part5`` and ``u_part4`` and
+``xb_credit[1]`` of ``u_part6``, over about 180 um. Global route estimated
+them under the limit with its 10% margin. The static drop is the first that
+sign-off has judged at the top, since the locked limits now count each
+partition with its own power. Both worst points lie inside the end
+partitions, so the top's grid and its joins to the partitions' M6 pins are
+the place to look. Neither was examined further in this run.
+
+::
+
+    Startpoint: u_part6 (rising edge-triggered flip-flop clocked by clk)
+    Endpoint: g_port[3].u_credit.xb_credit[5]_reg (rising edge-triggered flip-flop clocked by clk)
+         1   10.3   69.7  399.2  672.8 ^ u_part6/xb_port[0] (crp_partition)
+         3   38.1   66.4   66.1  797.9 ^ place10264/Y (BUFx6f_ASAP7_75t_SL)
+         1    1.1   30.8  129.3  927.2 ^ _23710_/Y (AND4x1_ASAP7_75t_SL)
+         4   13.5   29.9   25.5 1001.0 ^ place8918/Y (BUFx6f_ASAP7_75t_SL)
+         1   28.5   70.2   64.8 1282.5 ^ place8047/Y (BUFx6f_ASAP7_75t_L)
+                  119.7   35.0 1317.5 ^ g_port[3].u_credit.xb_credit[5]_reg/D (SDFHx1_ASAP7_75t_L)
+                              1315.0   data required time
+                                -2.5   slack (VIOLATED)
+
+    Startpoint: u_xbar.ret_flit[710]_reg (rising edge-triggered flip-flop clocked by clk)
+    Endpoint: u_xbar.ret_flit[454]_reg (rising edge-triggered flip-flop clocked by clk)
+                        0.0187    0.0023    0.2778 ^ u_xbar.ret_flit[710]_reg/CLK (SDFHx1_ASAP7_75t_L)
+         1    0.7479    0.0060    0.0185    0.3342 v hold16049/Y (BUFx2_ASAP7_75t_R)
+                        0.0197    0.0022    0.3350 ^ u_xbar.ret_flit[454]_reg/CLK (SDFHx1_ASAP7_75t_L)
+                                  0.0068    0.3299   library hold time
+                                            0.0044   slack (MET)
+
+The setup path is the flow's final report, in ps, and matches sign-off's
+-2.546 ps. The hold path is sign-off's, in ns, a scan hop between the
+return flits of two ports behind different clock gates.
+
+Own checks
+----------
+
+============================ ================================================================== =======
+Check                        Result                                                             Verdict
+============================ ================================================================== =======
+cell list and Vt             every netlist and database of both levels on the list              pass
+floorplan, partition         utilization 54.00% at the start, floorplan and scan targets met    pass
+floorplan, top               floorplan and scan targets met                                     pass
+flat timing, func SS         setup +7.9 ps, hold +24.0 ps                                       pass
+flat timing, func FF         setup +203.9 ps, hold +2.0 ps                                      pass
+flat timing, shift SS        setup +77.1 ps, hold +25.9 ps                                      pass
+flat timing, shift FF        setup +504.7 ps, hold +2.0 ps                                      pass
+clock balance, partition     insertion 215.3 ps mean at SS and 125.2 ps at FF, skew 25.0 and    pass
+                             24.7 ps
+clock balance, top           partitions +7.2 ps from the top's mean at SS and -6.1 ps at FF,    pass
+                             against 10 ps; top insertion 468.7 ps mean at SS, 300.5 ps at FF
+reset, four-state            control outputs known within 120 clk and 19 reg_clk cycles of the  pass
+                             first edge after reset release, on the synthesized netlists
+scan shift, partition        8 chains of 594 to 595 flops on the final database                 pass
+hand-off views               17 files in ``build/handoff``                                      pass
+============================ ================================================================== =======
+
+Flat timing counted every port budget from the register nearest the mean of
+the top's own registers, as the top's sign-off does. Its setup at SS reads
++7.9 ps where the top's sign-off, which times the partitions by their views,
+reads -2.5 ps. In shift mode 22,800 endpoints are unconstrained in the flat
+view. The top's clock insertion fell from 577.3 ps at SS in ``s03`` to
+468.7 ps.
+
+================================ ============ ============
+Figure                           ``s03``      ``s04``
+================================ ============ ============
+partition verdict                OPEN         PASS
+partition setup at SS            +7.1 ps      +40.7 ps
+partition slew misses            61           0
+top verdict                      OPEN         FAIL
+top setup at SS                  -50.4 ps     -2.5 ps
+top hold at FF                   +0.1 ps      +4.4 ps
+top port skew                    134.7 ps     23.5 ps
+top clock slew at TT             142.9 ps     45.0 ps
+top slew misses                  2            3
+top static drop                  not judged   11.86%
+flat timing setup at SS          -52.9 ps     +7.9 ps
+flat timing hold at FF           -19.2 ps     +2.0 ps
+clock balance at SS, top         -29.5 ps     +7.2 ps
+clock balance at FF, top         +13.5 ps     -6.1 ps
+================================ ============ ============
