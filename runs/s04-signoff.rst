@@ -6,7 +6,8 @@ ran once from a clean checkout of commit ``4c6d388`` with an empty build
 folder. It built the partition and the top to GDS with the ECO stage on, ran
 ``signoff run`` on both levels and then the project's own checks. The detailed
 routes ran on their pinned 12 threads. ``runs/signoff.csv`` holds the figures
-of both sign-offs.
+of both sign-offs. The run took 4 hours and 1 minute and ended with the
+status of make's failure, since the top's sign-off failed.
 
 The changes since ``s03`` are the fanout limit of 32 in every SDC (review case
 R16, run ``p09``), the credit counter's precomputed next state (R14), the
@@ -206,6 +207,8 @@ clock balance, top           partitions +7.2 ps from the top's mean at SS and -6
 reset, four-state            control outputs known within 120 clk and 19 reg_clk cycles of the  pass
                              first edge after reset release, on the synthesized netlists
 scan shift, partition        8 chains of 594 to 595 flops on the final database                 pass
+scan shift, top              9 chains of 79 to 4,969 flops through the eight partitions, on the pass
+                             final databases
 hand-off views               17 files in ``build/handoff``                                      pass
 ============================ ================================================================== =======
 
