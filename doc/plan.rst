@@ -431,6 +431,13 @@ source differs from it or a source is added or removed. A later RTL change
 needs a reason from a report, a review or a failing test, is recorded in
 this plan and in the run table, and renews the list with ``make rtl-freeze``.
 
+One change has been made since. The top's sign-off of ``s03`` missed setup by
+50.4 ps from a partition's flit valid through thirteen gates to a credit
+counter, so ``crp_credit`` now works out its next state for each value of the
+release and the capture (review case R14). The counter's function is
+unchanged, ``make check-credit-equivalence`` proves it equal to the counter
+of ``s03``, and the list was renewed. Run ``s04`` is the first built from it.
+
 Results so far
 --------------
 
