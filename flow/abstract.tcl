@@ -40,4 +40,6 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name $::env(LEVEL)_$view -cell_name $::env(LEVEL) $build/views/$::env(LEVEL)_$view.lib
 if {$view eq "typical"} {
   write_abstract_lef -bloat_occupied_layers $build/views/$::env(LEVEL).lef
+  source flow/supply_pins.tcl
+  split_supply_pins $build/views/$::env(LEVEL).lef [ord::get_db_block] $supply_feed_layer
 }

@@ -58,6 +58,50 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_design
+
+# drivers over the slew limit
+# On a routed database repair_design has no parasitics of its own and leaves
+# these nets as they are. Each buffer or inverter that drives one is sized up,
+# and timed again with the extracted wires, until the slew meets the limit.
+set sizes {x1 x2 x3 x4 x4f x5 x6f x8 x10 x11 x12 x12f x13 x16f x24}
+set handle [open $build/reports/5_eco_before_drv.rpt]
+set slew_limits {}
+set section {}
+foreach line [split [read $handle] \n] {
+  if {[regexp {^max (\w+)} $line -> section]} {
+    continue
+  }
+  if {$section eq "slew" && [regexp {^(\S+)\s+(\S+)\s+\S+\s+\S+ \(VIOLATED\)} $line -> name limit]} {
+    dict set slew_limits $name $limit
+  }
+}
+close $handle
+dict for {name limit} $slew_limits {
+  set pin [get_pins -quiet $name]
+  if {$pin eq "" || [get_property $pin direction] ne "output"} {
+    puts "eco: $name is not a driver and is left to repair_design"
+    continue
+  }
+  set inst [get_cells -of_objects $pin]
+  set cell [get_name [get_property $inst liberty_cell]]
+  if {![regexp {^(BUF|INV)(x[0-9]+f?)(_ASAP7_75t_[A-Z]+)$} $cell -> kind size flavour]} {
+    puts "eco: $name is driven by $cell, which is not sized here"
+    continue
+  }
+  set slew [get_property $pin slew_max]
+  foreach next [lrange $sizes [expr {[lsearch $sizes $size] + 1}] end] {
+    if {[[ord::get_db] findMaster $kind$next$flavour] eq "NULL"} {
+      continue
+    }
+    replace_cell $inst $kind$next$flavour
+    set slew [get_property $pin slew_max]
+    if {$slew <= $limit * (1 - $eco_slew_margin / 100.0)} {
+      break
+    }
+  }
+  puts [format "eco: %s sized from %s to %s, slew %.1f ps" $name $cell [get_name [get_property $inst liberty_cell]] $slew]
+}
+
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 

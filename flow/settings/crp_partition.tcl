@@ -67,10 +67,11 @@ set pin_groups {
 
 # power
 set power_pin_layer M6
+set supply_feed_layer M5
 set rail_width 0.018
 set rail_pitch 0.54
-set strap(M5) {0.12 0.072 5.4 0.3}
-set strap(M6) {0.288 0.096 5.4 0.513}
+set strap(M5) {{0.12 0.072 5.4 0.3}}
+set strap(M6) {{0.288 0.096 5.4 0.513}}
 set supply_layer_rc {}
 set macro_grids {{fakeregfile_128x64 M4 M5}}
 

@@ -41,6 +41,7 @@ set route_end_iteration 64
 # eco
 set eco_setup_margin 0
 set eco_hold_margin 5
+set eco_slew_margin 5
 set eco_neighbour_reach 1.0
 set eco_route_attempts 3
 # The ECO route's gcell window reaches this far past the unrouted nets'

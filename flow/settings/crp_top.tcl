@@ -76,11 +76,11 @@ set pin_groups [list \
 set power_pin_layer M9
 set rail_width 0.018
 set rail_pitch 0.54
-set strap(M5) {0.12 0.072 5.4 0.3}
-set strap(M6) {0.288 0.096 5.4 0.513}
-set strap(M7) {0.544 0.352 19.968 1.6}
-set strap(M8) {1.6 8.4 20.0 2.0}
-set strap(M9) {1.6 38.4 80.0 18.704}
+set strap(M5) {{0.12 0.072 5.4 0.3}}
+set strap(M6) {{0.288 0.096 5.4 0.513}}
+set strap(M7) {{0.544 0.352 19.968 1.6} {0.544 0.352 19.968 14.592} {0.544 0.352 19.968 18.56}}
+set strap(M8) {{2.0 1.0 6.0 2.0}}
+set strap(M9) {{2.0 38.0 80.0 12.704} {2.0 38.0 80.0 18.704} {2.0 38.0 80.0 24.704}}
 set cut_pitch(M6,M7) 0.078
 set cut_pitch(M8,M9) 0.114
 set supply_layer_rc {M8 8.4e-3 M9 8.9e-3}

@@ -54,8 +54,11 @@ set route_threads 12
 set route_end_iteration 64
 
 # eco
-set eco_setup_margin 0
+# The ECO session read +0.8 ps on the worst path of s04 that the final
+# extraction put at -2.5 ps, so the repair leaves a margin.
+set eco_setup_margin 10
 set eco_hold_margin 5
+set eco_slew_margin 5
 set eco_neighbour_reach 1.0
 set eco_route_attempts 3
 # The ECO route's gcell window reaches this far past the unrouted nets'
