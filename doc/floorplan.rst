@@ -242,35 +242,62 @@ M5         0.12     0.072        5.4          straps over the top's own rows, as
                                               partition
 M6         0.288    0.096        5.4          straps over the top's own rows, as in the
                                               partition
-M7         0.544    0.352        19.968       vertical straps in the free part of each period,
-                                              joined to the partitions' M6 pins
-M8         1.6      8.4          20           horizontal straps
-M9         1.6      38.4         80           vertical straps under the bump columns
+M7         0.544    0.352        19.968       three vertical pairs in the free part of each
+                                              period, joined to the partitions' M6 pins
+M8         2.0      1.0          6.0          horizontal straps over the whole die
+M9         2.0      38.0         80           three vertical straps 6 um apart under each
+                                              bump column
 ========== ======== ============ ============ ==================================================
 
 The bumps stand on a 40 um grid with VDD and VSS in alternate columns, so the
 M9 straps lie under the columns, ``VSS`` at x = 20 + 80k um and ``VDD`` at
-x = 60 + 80k um. Vias between M6 and M7 are drawn at a cut pitch of 0.078 um
-and between M8 and M9 at 0.114 um, as the kit's spacing rules want. M8 and M9
+x = 60 + 80k um, each column's three straps centred 6 um apart under its
+bumps. Vias between M6 and M7 are drawn at a cut pitch of 0.078 um and
+between M8 and M9 at 0.114 um, as the kit's spacing rules want. M8 and M9
 carry no resistance in the platform's RC setup, so the flow gives them the
-extraction rules' 8.4e-3 and 8.9e-3 ohm per square. The static drop budget of 2.5% per rail is split 0.7% to
-the partition and 1.8% to the top.
+extraction rules' 8.4e-3 and 8.9e-3 ohm per square. The static drop budget
+of 2.5% per rail is split 0.7% to the partition and 1.8% to the top.
+
+Nearly all of the top's current is the partitions' (294.6 of 303.4 mW in
+``s04``), and it must reach them sideways from bump columns 80 um apart on
+each rail. M8, which is the only horizontal power layer above the
+partitions, therefore takes as much metal as its rules allow. Its straps are
+at the layer's widest (2.0 um) with the wide-metal spacing of 1.0 um, so each
+rail covers a third of the layer. The end partitions have their nearest bump
+column of one rail at their inner edge (``VDD`` at x = 60 um for
+``u_part0``, ``VSS`` at x = 500 um for ``u_part7``), and their drop sets the
+grid. M7 is nearly free of signals at the top (0.10% of its tracks at global
+route in ``s04``), so it carries three strap pairs in each period outside the
+reserved stripes.
 
 The static drop is analysed from the supplies' real entry points, not over
-every M9 strap. The bump rows stand at y = 20 + 40j um, and each bump is
-taken as three points on the centre line of the M9 strap under it, at the
-bump's centre and 6 um below and above it. The partition is fed at its M6
-pins, where the top's M7 straps land.
+every M9 strap. The bump rows stand at y = 20 + 40j um. Each bump's pad
+covers the three M9 straps of its column, and is taken as three points on
+each strap, at the bump's centre row and 6 um below and above it. The list
+in the sign-off configuration is written by ``scripts/bump_sources.py``. The
+partition is fed at its M6 pins, where the top's M7 straps land.
+
+The top's drop analysis takes a block's current at the centre of each of
+its supply pin shapes. A partition's current leaves its M6 straps where the
+M5 straps cross them, every 5.4 um, so the partition's abstract gives each
+M6 strap as one piece around each crossing. The partition's own analysis
+takes its M6 straps as ideal sources along their whole length, and the top's
+analysis then draws the current along the same length.
 
 ========== ====== ====================================================== ========
 Level      Net    Sources                                                Points
 ========== ====== ====================================================== ========
-top        VSS    bumps at x = 20 + 80k, y = 20 + 40j um (k = 0 to 6,      105
-                  j = 0 to 4)
-top        VDD    bumps at x = 60 + 80k, y = 20 + 40j um (k = 0 to 6,      105
-                  j = 0 to 4)
+top        VSS    bumps at x = 20 + 80k, y = 20 + 40j um (k = 0 to 6,      315
+                  j = 0 to 4), nine points on each
+top        VDD    bumps at x = 60 + 80k, y = 20 + 40j um (k = 0 to 6,      315
+                  j = 0 to 4), nine points on each
 partition  both   the M6 pins                                            23 each
 ========== ====== ====================================================== ========
+
+``make pdn-estimate-crp_top`` solves the top's grid on the floorplan's
+database, fed at the same points and with each partition at its own
+sign-off power. It has no cells of the top yet, and its M8 and M9 take the
+flow's values, so it reads about a tenth below sign-off (``g01``).
 
 Scan
 ~~~~

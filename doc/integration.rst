@@ -141,21 +141,28 @@ out of the stripes. The reserved share was 33.3% in the floorplan check of
 Power
 -----
 
-The top's supply pins are its M9 straps, 1.6 um wide and running nearly the
-whole height of the die, under the chip's bump columns (``t07``). The bumps
-are expected on a 40 um grid with VDD and VSS in alternate columns.
+The top's supply pins are its M9 straps, 2.0 um wide and running nearly the
+whole height of the die, three under each of the chip's bump columns. The
+bumps are expected on a 40 um grid with VDD and VSS in alternate columns,
+each with a pad about 16 um across that covers its column's three straps.
 
-========== ========= ========================== ==========================
-Net        Layer     Strap centre lines         Bump rows
-========== ========= ========================== ==========================
-``VSS``    M9        x = 20 + 80k um, k = 0..6  y = 20 + 40j um, j = 0..4
-``VDD``    M9        x = 60 + 80k um, k = 0..6  y = 20 + 40j um, j = 0..4
-========== ========= ========================== ==========================
+========== ========= ================================== ==========================
+Net        Layer     Strap centre lines                 Bump rows
+========== ========= ================================== ==========================
+``VSS``    M9        x = 20 + 80k + {-6, 0, 6} um,      y = 20 + 40j um, j = 0..4
+                     k = 0..6
+``VDD``    M9        x = 60 + 80k + {-6, 0, 6} um,      y = 20 + 40j um, j = 0..4
+                     k = 0..6
+========== ========= ================================== ==========================
 
-The static drop analysis feeds each bump as three points on its strap, at
-the bump's centre and 6 um below and above it, 105 points a net. The
-partition's supply pins are its horizontal M6 straps, 0.288 um wide, with a
-pair of ``VDD`` and ``VSS`` every 5.4 um, on which the top's M7 straps land.
+The static drop analysis feeds each bump as three points on each of its
+three straps, at the bump's centre row and 6 um below and above it, 315
+points a net. The partition's supply pins are its horizontal M6 straps,
+0.288 um wide, with a pair of ``VDD`` and ``VSS`` every 5.4 um, on which the
+top's M7 straps land. In the partition's LEF each M6 strap is written as
+pieces that end midway between the M5 straps below it, so that a drop
+analysis at the chip draws the partition's current along the strap, where
+the M5 straps take it down, and not at the strap's centre alone.
 
 The static IR-drop limit of 2.5% per rail is shared between the levels,
 since their drops add.

@@ -6,7 +6,7 @@ PNR_KIT := $(KIT_DIR)/approved.txt $(KIT_DIR)/dont_use.txt
 pnr_run = LEVEL=$* BUILD_DIR=build/$* KIT_DIR=$(KIT_DIR) THREADS=$(PNR_THREADS) FLOW_HOME=$(FLOW_HOME)
 pnr_log = > build/$*/logs/$(notdir $@).log 2>&1 || { tail -n 30 build/$*/logs/$(notdir $@).log; exit 1; }
 
-.PHONY: floorplan-% place-% views-% check-floorplan-% check-floorplan-test early-%
+.PHONY: floorplan-% pdn-estimate-% place-% views-% check-floorplan-% check-floorplan-test early-%
 .PRECIOUS: build/%/1_floorplan.odb build/%/2_pdn.odb build/%/3_1_global.odb build/%/3_2_scan.odb build/%/3_place.odb \
   build/%/3_place.def build/%/3_place.png build/%/scan_chains.txt build/%/pin_order.txt
 
@@ -73,6 +73,15 @@ build/crp_partition/views/crp_partition.lef: build/crp_partition/views/crp_parti
 	test -f $@ && touch $@
 
 floorplan-%: build/%/2_pdn.odb ;
+
+# static drop of the grid before placement, with each partition at the power
+# of its own sign-off run (s04)
+PARTITION_POWER ?= 0.03682
+pdn-estimate-%: build/%/2_pdn.odb
+	mkdir -p build/$*/reports
+	$(pnr_run) PARTITION_POWER=$(PARTITION_POWER) $(OPENROAD) -no_splash -exit flow/pdn_estimate.tcl \
+	  > build/$*/logs/pdn_estimate.log 2>&1 || { tail -n 30 build/$*/logs/pdn_estimate.log; exit 1; }
+	grep -E '^pdn estimate|^Net|^Worstcase IR drop|^Percentage drop' build/$*/logs/pdn_estimate.log
 
 place-%: build/%/3_place.odb build/%/3_place.png ;
 

@@ -217,6 +217,16 @@ figure that rests on the register file's typical-only model is an estimate.
      - 
      - 0 router violations (routed)
      - 
+   * - ``g01``
+     - crp_top
+     - power grid on the floorplan, static drop estimate 0.53% and 1.05%
+       against 7.22% and 10.70% for the grid of ``s04``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - ``b01``
      - crp_top
      - four-state reset simulation
