@@ -283,12 +283,29 @@ meets the end of a core reset takes effect after it.
 Register-port reset
 ~~~~~~~~~~~~~~~~~~~
 
-``reg_rst_n`` resets only the register port. While it is low no request is
-taken and ``reg_ack`` is low, and core traffic continues unchanged. The
-core side of the handshake is reset by ``reg_rst_n`` synchronized into
-``clk``. A write whose request reached the core before ``reg_rst_n`` fell
-is performed, and a later one is not. The first request made after
-``reg_rst_n`` rises is taken.
+``reg_rst_n`` resets only the register port, and core traffic continues
+unchanged. It reaches the port through a two-stage synchronizer in
+``reg_clk`` and the core side of the handshake through another in ``clk``.
+The port is in reset at a ``reg_clk`` edge when the ``reg_clk`` edge two
+before it sampled ``reg_rst_n`` low, and the core side is in reset at an
+edge when the edge two before it did. While the port is in reset it takes
+no request. At its first edge in reset it lowers ``reg_ack`` and
+``reg_rdata`` and withdraws the request that it holds. A request can
+therefore still be taken at the first two ``reg_clk`` edges after
+``reg_rst_n`` falls. The first request made after ``reg_rst_n`` rises is
+taken.
+
+The port withdraws a request at the ``reg_clk`` edge at which ``reg_ack``
+rises, or at its first edge in reset if that comes first. The core sees a
+request from the third edge after the ``reg_clk`` edge that takes it to the
+second edge after the ``reg_clk`` edge that withdraws it. A core-side reset
+clears the acknowledge, so the core performs the access again at every edge
+that follows an edge in reset and at which it sees the request. A write
+taken before the port is in reset is thus performed at least once and can
+be performed at several edges, and a read that the reset withdraws returns
+no data. A counter written by a write that the reset withdraws holds the
+written value up to the second edge after the withdrawal and counts only
+the increments after that edge.
 
 Registers
 ---------
@@ -328,6 +345,8 @@ Register            Address Bits  Reset      Description
 =================== ======= ===== ========== ========================================================
 
 A write takes effect at one ``clk`` edge, and a read samples at one edge.
+A counter counts a sector at the edge after its transfer and a flit at the
+edge after the one that launches it.
 
 ============================================ ==================================================
 Meeting                                      Outcome

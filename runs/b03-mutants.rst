@@ -36,11 +36,11 @@ Level     Number Place                                    Outcome
 ========= ====== ======================================== ===============================
 top       28     hold of a flit with three sectors joined killed by ``rate``
 top       108    write data register of the register port killed by ``reset_reg``
+top       10     core side of the register-port reset     killed by ``reset_reg``
 top       22     hold of a flit with four sectors joined  equivalent, proof below
 partition 2      head window same bit, queue position 8   equivalent, proof below
 partition 101    header position after window entry 2     equivalent, proof below
 partition 103    next-port request valid                  equivalent, proof below
-top       10     core side of the register-port reset     survives, not equivalent
 ========= ====== ======================================== ===============================
 
 Directed tests
@@ -129,18 +129,76 @@ Survivor
 --------
 
 Mutant 10 holds ``register_core_rst_n`` high, so ``reg_rst_n`` no longer
-clears the core's ``acknowledge``. After any register-port reset long
-enough for the port's own synchronizer to clear ``request``, both designs
-reach the same state, since ``acknowledge`` also falls once the request is
-gone. The mutant changes only what happens inside such a reset with an
-access in flight: the unmutated core repeats the access at every edge while
-its side is reset, and the first request after a short reset can be taken
-some cycles earlier. The interface specification fixes neither, so no check
-drawn from it can tell the two apart. A sweep outside the bench of read
-requests cut by ``reg_rst_n`` pulses of 0.5 to 24.5 ns, at fall times 0 to
-9.75 ns after the request, followed by the first read after the reset,
-returned the right data on both designs in all 1,000 cases. The mutant stays
-a survivor.
+clears the core's ``acknowledge``. After a register-port reset long enough
+for the port's own synchronizer to clear ``request``, both designs reach the
+same state, since ``acknowledge`` also falls once the request is gone. The
+mutant changes only what happens inside such a reset with an access in
+flight. The unmutated core performs the access again at every edge while
+its side is reset and it still sees the request, and the first request
+after a short reset can be taken some cycles earlier. The interface
+specification fixed neither. A sweep outside the bench of read requests cut
+by ``reg_rst_n`` pulses of 0.5 to 24.5 ns, at fall times 0 to 9.75 ns after
+the request, followed by the first read after the reset, returned the right
+data on both designs in all 1,000 cases, so the first runs left the mutant
+as a survivor.
+
+A repeated read leaves no trace at the ports, but a repeated write to a
+counter does. Each repeat stores the written value again and loses that
+edge's increment, so the counter counts only from the last repeat. The
+specification has to say what a reset of one clock domain alone does, and
+give the outcome wherever requests meet on one register, and a write cut by
+``reg_rst_n`` meets the increments of the counter that it writes. The
+interface specification, section Register-port reset, now gives the edges
+at which the port and the core side are in reset, the edge at which the
+port withdraws a request and the edges at which the core sees it, and the
+rule that the core performs the access again at every edge that follows an
+edge in reset and at which it sees the request. A counter written by a
+write that the reset withdraws therefore counts only the increments after
+the second edge after the withdrawal. Section Register map adds that a
+counter counts a sector at the edge after its transfer. The old sentence
+that no request is taken while ``reg_rst_n`` is low did not hold for the
+frozen RTL, which can still take one at the first two ``reg_clk`` edges
+after the fall, and was replaced.
+
+The ``reset_reg`` run has a fourth case. Slice 7 sends zero sectors to port
+3 in every cycle, starting from an empty partition, while a write of
+``32'h3333_0000`` to its ``SECTOR_COUNT`` is cut by ``reg_rst_n`` 3.6 ns
+after the ``reg_clk`` edge that takes it. The bench takes the withdrawal as
+the third ``reg_clk`` edge after the fall and the last write as the second
+edge after that, from its own clocks and reset, and expects the written
+value plus the sectors transferred at or after that edge. Mutant 10 was
+built by hand as that one change to a copy of the RTL (``rst_n_sync`` of
+``u_register_core_sync`` replaced by 1) and run with the bench's Verilator
+options. It writes once, counts 16 sectors more and fails the run, and the
+mutant run gives the same line::
+
+    BENCH FAIL 576.300 ns cycle 634 run reset_reg: SECTOR_COUNT slice 7 after a write cut by reg_rst_n and held to cycle 573: address 17 reads 33330028, expected 33330018
+
+The unmutated design passes ``reset_reg`` with seeds 1 to 16, and mutant 10
+fails with each of them. A sweep outside the bench cut the same write at
+150 fall times, from 4.9 ns before to 24.9 ns after the request, and worked
+out the last write from the rule, with the withdrawal taken at ``reg_ack``
+where it rises first. It matched the design in all 144 cases in which
+``reg_rst_n`` does not fall on a clock edge, 101 of them with the write
+repeated, and failed mutant 10 in exactly those 101. The case also fails
+when no slice 7 sector is taken while the write is held, which a copy of
+the bench with slice 7 idle showed::
+
+    BENCH FAIL 544.591 ns cycle 599 run reset_reg: no slice 7 sector is taken while the cut write is held
+
+``signoff run signoff/crp_top.toml --only bench`` then passed all 12 runs
+(16 of 16 items, 2.7 s of simulation), and the partition's bench passed
+too. ``signoff run signoff/crp_top.toml --only mutants`` gave::
+
+    PASS  mutants      2 of 2 items passed, 484 s
+            pass all: 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
+            pass control: 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+            note: survivor 22 (all): rtl/crp_packer.sv:335: '~packet_open | allow_this' stuck at 1 in ...
+
+The mutant is number 11 in that run, caught by ``reset_reg``, because the
+credit counter rewritten since the first runs of ``b03`` changed the draw in
+``crp_credit.sv``. The only survivor at the top is mutant 22, equivalent by
+the proof above.
 
 Figures
 -------
@@ -155,7 +213,9 @@ branches         99.6% (258/259) 99.6% (258/259) 99.4% (168/169)   99.4% (168/16
 ================ =============== =============== ================= =================
 
 The figures before are those of the first runs of ``b03``, equal to the last
-runs of ``b02``, and those after come from ``make test``. The proofs above do
+runs of ``b02``, and those after come from ``make test``. The later mutant
+run at the top, with the fourth case of ``reset_reg``, gives 96.7% (29/30)
+of all and 100% (20/20) of control mutants. The proofs above do
 not enter the command's figures, so mutant 22 at the top and the three at
 the partition still count there as survivors. The
 uncovered branch is still the saturation of the packet's flit number in
@@ -164,8 +224,9 @@ uncovered branch is still the saturation of the packet's flit number in
 Not done
 --------
 
-Mutant 10 is neither killed nor proved equivalent. The proofs are written
-from the RTL and were not checked by a formal tool. Gate-level simulation
-of the new cases (``gatesim``) was not run, since it needs the netlists of
-``make signoff``. The sweep of short register-port resets is not part of
-the bench.
+The earlier take of the first request after a short register-port reset, the
+other difference of mutant 10, is neither specified nor tested. The proofs
+are written from the RTL and were not checked by a formal tool. Gate-level
+simulation of the new cases (``gatesim``) was not run, since it needs the
+netlists of ``make signoff``. Neither sweep of register-port resets is part
+of the bench. The partition's mutants were not run again.

@@ -1990,6 +1990,10 @@ module crp_top_tb;
   task automatic run_reset_reg();
     logic [31:0] rdata;
     int waited;
+    int request_cycle;
+    int held_cycle;
+    int held_sectors;
+    int counted;
     for (int m = 0; m < PORTS; m++) begin
       net_depth[m] = 12;
       net_turnaround[m] = 1;
@@ -2074,6 +2078,56 @@ module crp_top_tb;
     @(posedge reg_clk);
     register_read(ADDR_MAX_FLITS, rdata);
     if (rdata != 32'd10) fail($sformatf("first read after reg_rst_n returns MAX_FLITS %h", rdata));
+
+    // a counter write cut by reg_rst_n in traffic
+    // The port withdraws the request at its first reg_clk edge in reset, and
+    // the core side, already in reset, writes again up to the second clk edge
+    // after that. Slice 7 starts with an empty partition, so that it is taken
+    // at every edge while the write is repeated.
+    start_source(7, SOURCE_GENERATED, -1, 3, 100, 0);
+    @(negedge reg_clk);
+    reg_write = 1'b1;
+    reg_addr = ADDR_SECTOR_COUNT + 8'd7;
+    reg_wdata = 32'h3333_0000;
+    reg_current_write = 1'b1;
+    reg_req = 1'b1;
+    request_cycle = cycle;
+    @(negedge reg_clk);
+    #1.1;
+    reg_rst_n = 1'b0;
+    fork
+      begin
+        repeat (3) @(posedge reg_clk);
+        repeat (2) @(posedge clk);
+        #0.1;
+        held_cycle = cycle;
+      end
+      begin
+        @(negedge reg_clk);
+        reg_req = 1'b0;
+        reg_write = 1'b0;
+        reg_addr = ADDR_ID;
+        reg_wdata = 32'hEEEE_EEEE;
+        repeat (6) @(negedge reg_clk);
+        #0.4;
+        reg_rst_n = 1'b1;
+      end
+    join
+
+    // a sector is counted at the edge after its transfer
+    stop_source(7);
+    cycles(4);
+    #0.1;
+    counted = 0;
+    held_sectors = 0;
+    foreach (arrival_cycle[7][i]) begin
+      if (arrival_cycle[7][i] >= held_cycle) counted++;
+      if (arrival_cycle[7][i] > request_cycle && arrival_cycle[7][i] < held_cycle) held_sectors++;
+    end
+    if (held_sectors == 0) fail("no slice 7 sector is taken while the cut write is held");
+    sector_count[7] = 32'h3333_0000 + 32'(counted);
+    expect_register(ADDR_SECTOR_COUNT + 8'd7, sector_count[7],
+                    $sformatf("SECTOR_COUNT slice 7 after a write cut by reg_rst_n and held to cycle %0d", held_cycle));
 
     // the register port works on and traffic was never disturbed
     write_class_enable(4'hD);
