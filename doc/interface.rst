@@ -297,15 +297,15 @@ taken.
 
 The port withdraws a request at the ``reg_clk`` edge at which ``reg_ack``
 rises, or at its first edge in reset if that comes first. The core sees a
-request from the third edge after the ``reg_clk`` edge that takes it to the
-second edge after the ``reg_clk`` edge that withdraws it. A core-side reset
-clears the acknowledge, so the core performs the access again at every edge
-that follows an edge in reset and at which it sees the request. A write
-taken before the port is in reset is thus performed at least once and can
-be performed at several edges, and a read that the reset withdraws returns
-no data. A counter written by a write that the reset withdraws holds the
-written value up to the second edge after the withdrawal and counts only
-the increments after that edge.
+request from the third ``clk`` edge after the ``reg_clk`` edge that takes it
+to the second ``clk`` edge after the ``reg_clk`` edge that withdraws it. A
+core-side reset clears the acknowledge, so the core performs the access
+again at every ``clk`` edge that follows an edge in reset and at which it
+sees the request. A write taken before the port is in reset is thus
+performed at least once and can be performed at several edges, and a read
+that the reset withdraws returns no data. A counter written by a write that
+the reset withdraws holds the written value up to the second ``clk`` edge
+after the withdrawal and counts only the increments after that edge.
 
 Registers
 ---------
