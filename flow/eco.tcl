@@ -249,9 +249,12 @@ proc wire_shapes {net} {
 # again.
 set_thread_count [expr {min($threads, $route_threads)}]
 set margin [expr {round($eco_route_margin * [$block getDbUnitsPerMicron])}]
+# A level routes on the window unless it sets eco_route_window to 0.
+set windowed [expr {![info exists eco_route_window] || $eco_route_window}]
 set grid [$block getGCellGrid]
 set grid_x [$grid getGridPatternX 0]
 set grid_y [$grid getGridPatternY 0]
+set die [$block getDieArea]
 for {set attempt 1} {1} {incr attempt} {
   set area [unrouted_area $margin]
   set window {}
@@ -264,6 +267,10 @@ for {set attempt 1} {1} {incr attempt} {
   set area [list [lindex $window 0 0] [lindex $window 1 0] \
     [expr {[lindex $window 0 0] + [lindex $window 0 1] * [lindex $window 0 2]}] \
     [expr {[lindex $window 1 0] + [lindex $window 1 1] * [lindex $window 1 2]}]]
+  if {!$windowed} {
+    set window [list $grid_x $grid_y]
+    set area [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+  }
   puts "eco: [llength [unrouted_nets]] nets without wires on attempt $attempt, route in [lindex $window 0 1] x [lindex $window 1 1] of [lindex $grid_x 1] x [lindex $grid_y 1] gcells"
   set shapes_before {}
   foreach net [$block getNets] {
@@ -271,17 +278,21 @@ for {set attempt 1} {1} {incr attempt} {
       dict set shapes_before [$net getName] [wire_shapes $net]
     }
   }
-  $grid resetGrid
-  $grid addGridPatternX {*}[lindex $window 0]
-  $grid addGridPatternY {*}[lindex $window 1]
+  if {$windowed} {
+    $grid resetGrid
+    $grid addGridPatternX {*}[lindex $window 0]
+    $grid addGridPatternY {*}[lindex $window 1]
+  }
   utl::teeStringBegin
   set failed [catch {
     detailed_route -output_drc $build/reports/5_eco_drc.rpt -droute_end_iter $eco_route_end_iteration -verbose 1
   } message]
   set output [utl::teeStringEnd]
-  $grid resetGrid
-  $grid addGridPatternX {*}$grid_x
-  $grid addGridPatternY {*}$grid_y
+  if {$windowed} {
+    $grid resetGrid
+    $grid addGridPatternX {*}$grid_x
+    $grid addGridPatternY {*}$grid_y
+  }
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
   if {!$failed} {
     break
