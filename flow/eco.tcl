@@ -1,4 +1,7 @@
 source flow/finish.tcl
+if {[file exists flow/settings/$::env(LEVEL)_eco.tcl]} {
+  source flow/settings/$::env(LEVEL)_eco.tcl
+}
 open_stage $build/5_route.odb
 set ::clock_tree_built 1
 set block [ord::get_db_block]

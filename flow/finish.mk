@@ -44,7 +44,7 @@ build/%/5_route.odb: build/%/5_route.deps
 build/%/5_route.spef: build/%/5_route.odb ;
 
 # repair of the last misses on extracted parasitics
-build/%/5_eco.deps: build/%/5_route.odb build/%/5_route.spef flow/eco.tcl $(finish_inputs) FORCE
+build/%/5_eco.deps: build/%/5_route.odb build/%/5_route.spef flow/eco.tcl $(wildcard flow/settings/*_eco.tcl) $(finish_inputs) FORCE
 	@mkdir -p $(@D); { md5sum $(filter-out FORCE,$^); echo "ECO=$(ECO)"; } > $@.new; \
 	  cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
 build/%/5_eco.odb: build/%/5_eco.deps

@@ -64,11 +64,8 @@ set eco_route_attempts 3
 # The ECO route's gcell window reaches this far past the unrouted nets'
 # guides: three and a half gcells, the reach of the router's repair regions.
 set eco_route_margin 2.0
-# At the top the windowed route of s05 grew past the machine's 47 GB in its
-# first pass and was stopped by the system, so the top's ECO routes on the
-# whole grid, as the stage did in s04, with the route stage's passes.
-set eco_route_window 0
-set eco_route_end_iteration 64
+# a router still stuck after this many passes will not converge
+set eco_route_end_iteration 24
 
 # final
 # Each gap is filled in the flavour of its neighbours, whose implant it continues.
