@@ -59,7 +59,7 @@ Every SDC file sources the sign-off command's helper, whose
 ``at_mean_arrival`` returns the reference of each port delay (section Port
 budgets). A tool without that helper needs the same reference set by hand.
 
-The recorded run ``s04`` wrote this set, 17 files, and ``make views`` passed
+The recorded run ``s05`` wrote this set, 17 files, and ``make views`` passed
 on it.
 
 Outline
@@ -170,9 +170,9 @@ since their drops add.
 ========== ======= ============================================== =========
 Level      Share   Result                                         Run
 ========== ======= ============================================== =========
-partition  0.7%    0.623%, an estimate, since each bank is taken  ``s04``
+partition  0.7%    0.623%, an estimate, since each bank is taken  ``s05``
                    at 1.5 mW for want of a corner model
-top        1.8%    7.96% on VDD, 11.86% on VSS, an estimate, with ``s04``
+top        1.8%    0.59% on VDD, 1.20% on VSS, an estimate, with  ``s05``
                    each partition at its own 36.82 mW
 ========== ======= ============================================== =========
 
@@ -188,7 +188,7 @@ clocked with the top's.
 
 Insertion delay is taken from the top's clock pin to the registers' clock
 pins, and within a partition from the partition's ``clk`` pin, with the
-extracted parasitics of ``s04``. The spread is the earliest and latest
+extracted parasitics of ``s05``. The spread is the earliest and latest
 register and the skew between them.
 
 One trunk of ``BUFx16f`` repeaters runs from the ``clk`` port to a tap above
@@ -201,20 +201,21 @@ trunk and no register of the top is clocked late on purpose.
 ================================ ======== ========== ================ ==========
 Clock and registers              Corner   Mean (ps)  Spread (ps)      Skew (ps)
 ================================ ======== ========== ================ ==========
-``clk``, top registers           SS       468.7      447.7 to 492.2   44.5
-``clk``, top registers           FF       300.5      288.7 to 320.2   31.4
-``clk``, partitions' registers   SS       472.5      468.2 to 475.9
-``clk``, partitions' registers   FF       297.7      294.5 to 301.0
-``reg_clk``, top registers       SS       74.1       70.2 to 77.3     7.1
-``reg_clk``, top registers       FF       44.9       41.1 to 47.6     6.6
+``clk``, top registers           SS       466.0      452.7 to 492.6   39.9
+``clk``, top registers           FF       297.6      288.3 to 314.0   25.7
+``clk``, partitions' registers   SS       469.7      457.4 to 482.6
+``clk``, partitions' registers   FF       295.9      285.8 to 306.7
+``reg_clk``, top registers       SS       72.8       70.7 to 74.9     4.2
+``reg_clk``, top registers       FF       43.4       41.6 to 45.1     3.5
 ``clk`` within a partition       SS       215.3      206.0 to 231.0   25.0
 ``clk`` within a partition       FF       125.2      115.3 to 140.0   24.7
 ================================ ======== ========== ================ ==========
 
-The rows come from the clock balance check of ``s04``. The partitions'
+The rows come from the clock balance check of ``s05``. The partitions'
 registers are given by each partition's clock pin plus its mean insertion,
-and stand 0.5 ps before to 7.2 ps after the top's mean at SS and 6.1 ps
-before to 0.5 ps after it at FF.
+and stand 8.7 ps before to 16.6 ps after the top's mean at SS and 11.8 ps
+before to 9.1 ps after it at FF, against a tolerance of 10 ps, which is open
+(``s04``: 0.5 ps before to 7.2 ps after at SS).
 
 Port budgets
 ------------
@@ -379,17 +380,16 @@ cells) and 0.4% at the top (89 of 21,651).
 Open items
 ----------
 
-These stand at ``s04``. The first three are on the sign-off pending list.
+These stand at ``s05``. The first two are on the pending list.
 
-- The top misses setup by 2.5 ps at SS on one endpoint, the forwarded credit
-  register of port 3 for partition 5.
-- Three partition inputs at the top, driven by ``BUFx2`` buffers over about
-  180 um, exceed the 320 ps slew limit, worst 350.7 ps at SS.
-- The top's static drop is 7.96% on VDD and 11.86% on VSS against its share
-  of 1.8%.
+- The partitions' registers arrive up to 16.6 ps after the top's mean at
+  SS and 11.8 ps before it at FF, against 10 ps.
+- Flat timing misses hold at FF by 0.7 ps on four slice inputs of
+  ``u_part4``, so a chip that drives the slice ports with the minimum delay
+  of 0 ns loses that margin there.
 - The register file has no layout. Its instances are empty cells named
   ``fakeregfile_128x64`` in both GDS files, and the chip must supply that
   cell's layout.
-- The ECO stage's route works through the whole block. It converged on the
-  top of ``s04``, and its windowed form has not yet converged on a partition
-  (run ``e01``).
+- The ECO stage's route works through the whole block at the top, where it
+  converged in 54.5 minutes in ``s05``. Its windowed form has not converged
+  on a partition (run ``e01``) and ran out of memory at the top (``s05``).

@@ -208,6 +208,16 @@ figure that rests on the register file's typical-only model is an estimate.
      - 0
      - 0 judged at both levels
      - 3,421 of cells, partition
+   * - ``s05``
+     - both
+     - whole sign-off run with the grid of ``g01``, SIGNOFF PASS at both
+       levels, own checks of clock balance and flat timing fail at the top
+     - +40.7 partition, +9.7 top
+     - 0 at both levels
+     - +2.0 partition, +8.0 top
+     - 0
+     - 0 judged at both levels
+     - 3,421 of cells, partition
    * - ``e01``
      - crp_partition
      - ECO stage on a copy of a new route, ``ECO=force``, windowed route stopped at 30% of its first pass
@@ -259,5 +269,5 @@ figure that rests on the register file's typical-only model is an estimate.
 The records are in this folder, one file a run, with the placement pictures
 ``crp_partition_place.png`` and ``crp_top_place.png`` of ``p03`` and ``t01``
 and the final layout pictures ``crp_partition_final.png`` and
-``crp_top_final.png`` of ``s04``. ``signoff.csv`` holds the figures of the
-whole sign-off run ``s04``.
+``crp_top_final.png`` of ``s05``. ``signoff.csv`` holds the figures of the
+whole sign-off run ``s05``.
