@@ -152,6 +152,6 @@ Not done
 
 The release run of ``make signoff`` from an empty build folder at the
 release commit was not started, since the own checks fail. ``signoff run
---release`` was not run on either level. The run took 2 hours and 7 minutes
-in its first invocation and 1 hour and 57 minutes in its second, and make
-ended with the status of the own checks' failure.
+--release`` was not run on either level. The run took 2 hours and 36
+minutes in its first invocation and 2 hours and 6 minutes in its second, and
+make ended with the status of the own checks' failure.
