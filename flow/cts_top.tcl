@@ -333,6 +333,108 @@ if {$step > 0} {
     estimate_parasitics -placement
   }
 }
+# chain flavour
+# The partitions' registers stand behind their own trees, which grow more
+# from FF to SS than a chain of low-Vt buffers, so a group balanced on the
+# mean of the corners stays early at SS and late at FF. A regular-Vt buffer
+# adds more at SS for what it adds at FF. Each chain keeps its last buffer
+# for the fine balance and chooses how many of the others take the regular
+# Vt and how many are dropped, from steps measured on all chains at once.
+proc chain_of {root_pin} {
+  set chain {}
+  set net [[sta::sta_to_db_pin $root_pin] getNet]
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match clkbuf_delay_* [[$driver getInst] getName]]} {
+      break
+    }
+    set chain [linsert $chain 0 [$driver getInst]]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $chain
+}
+
+proc buffer_delay {insts corner} {
+  set total 0.0
+  foreach inst $insts {
+    set total [expr {$total + [pin_arrival [get_pins [$inst getName]/Y] $corner]
+      - [pin_arrival [get_pins [$inst getName]/A] $corner]}]
+  }
+  return [expr {$total / [llength $insts]}]
+}
+
+# A dropped buffer's loads move to its input net.
+proc drop_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+set dropped_buffers 0
+set chains [lmap group $delayed {chain_of [lindex $group 1]}]
+set firsts [lmap chain $chains {expr {[llength $chain] > 1 ? [lindex $chain 0] : [continue]}}]
+if {[llength $firsts]} {
+  sta::worst_slack_cmd max
+  foreach corner $corners {
+    set low($corner) [buffer_delay $firsts $corner]
+  }
+  foreach inst $firsts {
+    replace_cell [get_cells [$inst getName]] $slow_delay_buffer
+  }
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  foreach corner $corners {
+    set regular($corner) [buffer_delay $firsts $corner]
+  }
+  foreach inst $firsts {
+    replace_cell [get_cells [$inst getName]] $partition_delay_buffer
+  }
+  estimate_parasitics -placement
+  puts [format "cts: chain buffer %.1f ps at %s and %.1f ps at %s, regular Vt %.1f and %.1f ps" \
+    $low($setup_corner) $setup_corner $low($hold_corner) $hold_corner $regular($setup_corner) $regular($hold_corner)]
+
+  set choices {}
+  foreach group $delayed chain $chains {
+    set error_setup [group_error [lindex $group 3] $setup_corner]
+    set error_hold [group_error [lindex $group 3] $hold_corner]
+    set best [list 0 0 [expr {max(abs($error_setup), abs($error_hold))}]]
+    for {set dropped 0} {$dropped < [llength $chain]} {incr dropped} {
+      for {set slow 0} {$slow + $dropped < [llength $chain]} {incr slow} {
+        set miss [expr {max(
+          abs($error_setup + $slow * ($regular($setup_corner) - $low($setup_corner)) - $dropped * $low($setup_corner)),
+          abs($error_hold + $slow * ($regular($hold_corner) - $low($hold_corner)) - $dropped * $low($hold_corner)))}]
+        if {$miss < [lindex $best 2] - 0.5} {
+          set best [list $slow $dropped $miss]
+        }
+      }
+    }
+    lappend choices $best
+    lassign $best slow dropped
+    foreach inst [lrange $chain 0 [expr {$dropped - 1}]] {
+      drop_buffer $inst
+      incr dropped_buffers
+    }
+    foreach inst [lrange $chain $dropped [expr {$dropped + $slow - 1}]] {
+      replace_cell [get_cells [$inst getName]] $slow_delay_buffer
+    }
+  }
+  estimate_parasitics -placement
+  foreach group $delayed choice $choices {
+    lassign $choice slow dropped miss
+    if {$slow || $dropped} {
+      puts [format "cts: %s takes %d regular Vt buffers and drops %d, expected off by %.1f ps" \
+        [lindex $group 0] $slow $dropped $miss]
+    }
+  }
+}
+
 # fine balance
 # A buffer of the chain is some 20 ps, so the last one of each group is sized
 # to bring the group's worse corner nearest to the partitions. All groups try
@@ -372,7 +474,7 @@ foreach group $delayed {
   puts [format "cts: %s, %d registers, %.1f ps at %s and %.1f ps at %s from the partitions' registers" $name \
     [llength $sinks] [group_error $sinks $setup_corner] $setup_corner [group_error $sinks $hold_corner] $hold_corner]
 }
-puts "cts: $delays delay buffers below the taps"
+puts "cts: [expr {$delays - $dropped_buffers}] delay buffers below the taps"
 foreach corner $corners {
   puts [format "cts: top's mean arrival at %s %.1f ps, partitions' registers %.1f ps" $corner \
     [mean_clock_arrival clk $corner] $target($corner)]

@@ -193,6 +193,22 @@ set session_setup [expr {[sta::worst_slack_scene $setup_corner max] * 1e12}]
 set session_hold [expr {[sta::worst_slack_scene $hold_corner min] * 1e12}]
 puts [format "eco: round %d session, setup %.1f ps at %s, hold %.1f ps at %s" $eco_round $session_setup $setup_corner $session_hold $hold_corner]
 
+# A round that changed no cell keeps its source. In s13 the third round
+# centred nothing and still routed the whole grid for 23 minutes.
+set edited 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists place_before($name)] || [lindex $place_before($name) 2] ne [[$inst getMaster] getName]} {
+    set edited 1
+    break
+  }
+}
+if {!$edited && [$block getInsts] ne "" && [llength [array names place_before]] == [llength [$block getInsts]]} {
+  puts "eco: the round changed no cell, the routed database is kept"
+  keep_routed
+  exit
+}
+
 # Cells that the repair left alone are locked, so that only new and resized
 # cells move in legalization.
 set locked {}

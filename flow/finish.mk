@@ -2,11 +2,13 @@ KLAYOUT ?= klayout
 # The top places the partition's views from its placed database (place) or,
 # for sign-off, from its final database and parasitics (final).
 PARTITION_VIEWS ?= place
+partition_clock_stage = $(if $(filter final,$(PARTITION_VIEWS)),6_final,4_cts)
 
 # ECO=0 passes the routed database through the ECO stage unchanged, and
 # ECO=force repairs it to the stage's margins even when it meets sign-off's bars.
 ECO ?= 1
-finish_run = LEVEL=$* BUILD_DIR=build/$* KIT_DIR=$(KIT_DIR) THREADS=$(PNR_THREADS) FLOW_HOME=$(FLOW_HOME) ECO=$(ECO)
+finish_run = LEVEL=$* BUILD_DIR=build/$* KIT_DIR=$(KIT_DIR) THREADS=$(PNR_THREADS) FLOW_HOME=$(FLOW_HOME) ECO=$(ECO) \
+  PARTITION_CLOCK_STAGE=$(partition_clock_stage)
 finish_log = > build/$*/logs/$(notdir $@).log 2>&1 || { tail -n 30 build/$*/logs/$(notdir $@).log; exit 1; }
 finish_inputs = flow/finish.tcl flow/settings/%.tcl flow/settings/%_finish.tcl constraints/%.func.sdc
 
@@ -27,7 +29,7 @@ build/%/reports/4_cts_clock.rpt: build/%/4_cts.odb ;
 
 # the top clocks the partitions early by their own insertion delay, and is
 # timed with their views from the clock tree on
-build/crp_top/4_cts.deps: flow/cts_top.tcl build/crp_partition/reports/4_cts_clock.rpt \
+build/crp_top/4_cts.deps: flow/cts_top.tcl build/crp_partition/reports/$(partition_clock_stage)_clock.rpt \
   $(foreach view,slow typical fast,build/crp_partition/views/crp_partition_$(view).lib)
 
 # global route and its repair

@@ -1,7 +1,10 @@
 # partition insertion delay
 # The top is balanced to the partition's insertion delay, read from the
-# clock tree report in the partition's build.
-set partition_clock_report $partition_build/reports/4_cts_clock.rpt
+# clock report of the partition stage whose views it places: the clock tree
+# for early trials and the final database for sign-off. The routed partition
+# of s13 was 10.0 ps faster at SS and 4.1 ps at FF than its tree stage.
+set partition_clock_stage [expr {[info exists ::env(PARTITION_CLOCK_STAGE)] ? $::env(PARTITION_CLOCK_STAGE) : "4_cts"}]
+set partition_clock_report $partition_build/reports/${partition_clock_stage}_clock.rpt
 
 # corners
 set corners {SS FF}
@@ -25,6 +28,9 @@ set partition_clock_tolerance 10
 # The partitions' mean offset from the top's mean stays within this of zero.
 set partition_clock_centre 2
 set partition_delay_buffer BUFx4_ASAP7_75t_L
+# The partitions' own trees grow more from FF to SS than the top's chains of
+# low-Vt buffers, so the first buffers of a chain may take the regular Vt.
+set slow_delay_buffer BUFx4_ASAP7_75t_R
 set fine_delay_buffers {}
 foreach size {2 3 4 4f 5 6f 8 10 12} {
   lappend fine_delay_buffers BUFx${size}_ASAP7_75t_L
