@@ -41,20 +41,21 @@ proc spine_wire {name input from to} {
   return [spine_buffer $name $net $to_x $to_y]
 }
 
-proc spine_branch {name input from pins} {
+proc spine_branch {name input from pins {above {}}} {
   global partition_spine_height taps
   set xs [lmap iterm $pins {lindex [location $iterm] 0}]
   set ys [lmap iterm $pins {lindex [location $iterm] 1}]
   set here [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathfunc::max {*}$ys] + $partition_spine_height}]]
   set net [spine_wire $name $input $from $here]
+  set above [linsert $above 0 [list $input $from]]
   if {[llength $pins] == 1} {
     [lindex $pins 0] connect $net
-    lappend taps [list $net $here $input $from]
+    lappend taps [list $net $here $above]
     return
   }
   set half [expr {[llength $pins] / 2}]
-  spine_branch ${name}_0 $net $here [lrange $pins 0 [expr {$half - 1}]]
-  spine_branch ${name}_1 $net $here [lrange $pins $half end]
+  spine_branch ${name}_0 $net $here [lrange $pins 0 [expr {$half - 1}]] $above
+  spine_branch ${name}_1 $net $here [lrange $pins $half end] $above
 }
 
 set partition_pins [lsort -command {apply {{a b} {
@@ -72,8 +73,10 @@ spine_branch clkbuf_partitions_tree $root_net $port $partition_pins
 
 # top registers by column
 # Every clock pin of the top's own registers goes to the tap nearest to it in
-# x. A clock gate takes a buffer of its own one trunk level above that tap,
-# since the gate and the tree behind it are slower than a column's tree.
+# x. A clock gate takes a buffer of its own gate_trunk_level trunk levels
+# above that tap, since the gate and the tree behind it are slower than a
+# column's tree. Two levels leave each gate early enough for a delay chain,
+# whose flavours can then meet the partitions at both corners.
 set sinks [lmap iterm [$clock_net getITerms] {
   expr {[$iterm isInputSignal] && [$iterm getInst] ne $root ? $iterm : [continue]}
 }]
@@ -111,7 +114,8 @@ dict for {column iterms} [lsort -stride 2 -integer $columns] {
 set count 0
 foreach gate $gates {
   lassign $gate column iterm
-  lassign [lindex $taps $column] tap_net tap parent_net parent
+  lassign [lindex $taps $column] tap_net tap above
+  lassign [lindex $above [expr {$gate_trunk_level - 1}]] parent_net parent
   lassign $parent x y
   set start [list [expr {$x + 2.0}] [expr {$y + $partition_spine_height}]]
   set net [spine_buffer clkbuf_gate_$count $parent_net {*}$start]

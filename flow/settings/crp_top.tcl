@@ -91,10 +91,10 @@ set free_ports {scan_en scan_mode}
 set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/crp_top.func.sdc"}]
 set min_routing_layer M2
 set max_routing_layer M7
-# The clock trunk drives no register and routes on M6 and M7 alone. On M4 to
-# M7 one leg of a trunk level took M6 and its twin M4, and the partitions'
-# pins came out 29 ps apart at SS in s13.
-set min_clock_layer M6
+# Clock nets that drive no register route on M4 to M7. With M6 and M7 alone,
+# chosen in s14 to route the trunk's twin legs alike, the top's first global
+# route still had overflow after 94 extra iterations and over an hour.
+set min_clock_layer M4
 set clock_wire_layer M5
 set routing_adjustment 0.25
 set place_density 0.35

@@ -24,6 +24,10 @@ set detached_clock_pins {crp_partition {clk}}
 set partition_spine_buffer BUFx16f_ASAP7_75t_L
 set partition_spine_height 3.0
 set partition_spine_segment 100.0
+# In a tree stage trial on the placement of s13, gates one level above their
+# taps left the top's mean 4.5 ps early at SS and 3.8 ps late at FF, and two
+# levels above left it 1.9 ps early and 0.2 ps late.
+set gate_trunk_level 2
 set partition_clock_tolerance 10
 # The partitions' mean offset from the top's mean stays within this of zero.
 set partition_clock_centre 2
