@@ -272,9 +272,24 @@ plan alone.
      - Run ``s12``, and the first round's balance and route check in the
        release run ``s13``
 
+   * - R21
+     - The top's tree stage balanced to the partition's tree stage insertion,
+       10.0 ps longer at SS and 4.1 ps at FF than the routed partition's, and
+       built every delay chain of low-Vt buffers, which grow less from FF to
+       SS than the partitions' trees. The clock gates' groups had no chain.
+       The routed top of ``s13`` had the partitions' mean 6.7 ps apart
+       between the corners, which no buffer in the ECO stage can close
+       (run ``e05``).
+     - medium
+     - The tree stage reads the routed partition's clock report for
+       sign-off, chooses each chain's regular-Vt and dropped buffers for
+       both corners, and hangs the clock gates two trunk levels above their
+       taps.
+     - Run ``e05``, and the clock balance check in the release run ``s15``
+
 Rows S1 to S5 come from a second review of the revised lock and credit
 protocol, made in the same way, and row R11 is a case that the first review
 left to the protocol model. Row R12 was found at the top's first global
 route, row R13 at its first sign-off, rows R14 to R16 at the first whole
-``make signoff``, rows R17 to R19 in the records of release 1.0, and row
-R20 in the first run of release 1.0.1.
+``make signoff``, rows R17 to R19 in the records of release 1.0, row R20 in
+the first run of release 1.0.1, and row R21 in run ``e05``.

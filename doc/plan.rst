@@ -208,11 +208,15 @@ setup and 8 ps of hold uncertainty. Clock gates are the kit's ICG cell behind
 The top's ``clk`` tree is one trunk from the port to a tap above each
 partition's ``clk`` pin. Each tap drives that pin and the tree of the top's
 registers above the partition, and each clock gate of the top takes a buffer
-one trunk level higher. The top's trees are delayed until their registers
+two trunk levels higher. The top's trees are delayed until their registers
 arrive with the partitions' registers, which lie the partition's own
-insertion delay below the pin, at both SS and FF. Since the trunk is shared,
-only the trees below the taps can scale apart between the corners, and no
-register is clocked late on purpose.
+insertion delay below the pin. For sign-off that delay comes from the routed
+partition's clock report. Since the trunk is shared, only the trees below the
+taps can scale apart between the corners. The partitions' trees grow more
+from FF to SS than a chain of low-Vt buffers, so each group's delay chain
+takes as many regular-Vt buffers, and drops as many, as bring its errors at
+SS and FF both nearest zero, before its last buffer is sized. No register is
+clocked late on purpose.
 
 The route chooses the trunk's layers, so the partitions' pins can spread
 after routing by more than the tree stage balanced on estimated wires. The
