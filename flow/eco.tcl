@@ -42,12 +42,28 @@ if {[info exists partition_final_clock_report]} {
 # The routed database stands in for the stage's result, with its parasitics
 # for the next round. A copy keeps its source's date, which make would read as
 # older than the stage's stamp.
-proc keep_routed {} {
+proc keep_routed {{reason {}}} {
   global build eco_source eco_stage
   foreach kind {odb spef} {
     file copy -force $build/$eco_source.$kind $build/$eco_stage.$kind
     file mtime $build/$eco_stage.$kind [clock seconds]
   }
+  if {$reason ne ""} {
+    set handle [open $build/$eco_stage.kept w]
+    puts $handle $reason
+    close $handle
+  }
+}
+
+# A later round on a source that the round before kept after a failed route
+# makes the same edits and meets the same route. In s15 the third round
+# repeated the second one's edits and its three passes, 55 minutes, on the
+# same marker.
+file delete -force $build/$eco_stage.kept
+if {$eco_round > 2 && [file exists $build/$eco_source.kept]} {
+  puts "eco: round [expr {$eco_round - 1}] kept this source after its route failed, so this round would repeat it and keeps it too"
+  keep_routed repeat
+  exit
 }
 
 # misses left by the route
@@ -422,7 +438,7 @@ for {set pass 1} {1} {incr pass} {
     }
     if {![llength $pins] || $attempt >= $eco_route_attempts} {
       puts "eco: the route stopped on attempt $attempt ($message), the routed database is kept"
-      keep_routed
+      keep_routed route
       exit
     }
     foreach {line pin} $pins {
@@ -492,7 +508,7 @@ for {set pass 1} {1} {incr pass} {
   }
   if {$violations > 0 || $pass >= $eco_check_passes} {
     puts "eco: violations left after routing, the routed database is kept"
-    keep_routed
+    keep_routed route
     exit
   }
   dict for {name value} $marked {

@@ -112,9 +112,20 @@ but the west half of the row now comes 17 to 31 ps after the east half at
 SS. The four gate buffers load ``clknet_partitions_tree_0``, which feeds
 only the west half. The tree stage does not balance the partitions'
 pins against each other, so this is left to the ECO stage's first round.
-Hanging the gates on the trunk's root net, which feeds all eight
-partitions, is the next step and was started as a trial beside the
-release run.
+A second routed trial hung the gates on the trunk's root net, three levels
+above their taps, which feeds all eight partitions alike. Its tree stage
+left the gate groups 0.8 to 12.4 ps late at SS and 1.3 to 12.3 ps early at
+FF, since a chain can only take the regular Vt or drop buffers, and the top's
+mean 3.6 ps after the partitions at SS and 4.7 ps before them at FF. Once
+routed, the pins of ``u_part2`` and ``u_part3`` still came about 20 ps after
+those of ``u_part0`` and ``u_part1`` at both corners::
+
+    partitions' mean offset +1.0 ps, spread -14.0 to +24.5 ps
+    partitions' mean offset +6.5 ps, spread -5.3 to +24.8 ps (off the centre)
+
+That difference is the same at SS and FF, so it comes from the trunk's
+wires and not from the gates' load. The release run keeps the gates two
+levels up, and the trunk's routing stays open.
 
 The trunk's layers (run s14)
 ----------------------------

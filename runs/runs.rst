@@ -314,6 +314,17 @@ figure that rests on the register file's typical-only model is an estimate.
      - 
      - 
      - 
+   * - ``e05``
+     - crp_top
+     - tree stage aimed at both corners on the placement of ``s13``, top's
+       mean 1.9 ps before the partitions at SS and 0.2 ps after at FF; two
+       routed trials with the partitions' pins spread by the trunk's layers
+     - +7.7 (global route, gates two levels up)
+     - 0
+     - +10.0 at FF (global route)
+     - 0
+     - 
+     - 
    * - ``g01``
      - crp_top
      - power grid on the floorplan, static drop estimate 0.53% and 1.05%
@@ -332,6 +343,28 @@ figure that rests on the register file's typical-only model is an estimate.
      - 
      - 
      - 
+     - 
+   * - ``s14``
+     - crp_top
+     - release run started on ``6d560d5`` with the top's trunk on M6 and M7,
+       stopped in the top's global route, still in overflow after an hour
+     - 
+     - 
+     - 
+     - overflow after 94 extra iterations
+     - 
+     - 
+   * - ``s15``
+     - both
+     - release run of 1.0.1 from a clean checkout of ``a05cbea``, partition
+       SIGNOFF PASS; the top's first ECO round kept its margins and the
+       clock balance's tolerance once routed, the second kept its source on
+       four check markers of one net
+     - +46.1 partition; top +12.5 session and +14.2 routed (first round)
+     - 0
+     - +7.1 partition; top +7.0 session and +7.4 routed (first round)
+     - 0
+     - 0 router violations (first round)
      - 
    * - ``b02``
      - both
