@@ -78,3 +78,28 @@ between shapes of that one net on M3 at (271.33, 174.82), which the router
 did not count. They outlived three passes (18.1, 18.4 and 18.9 minutes), so
 the round kept its source. The third round started from that same source,
 made the same edits and met the same route.
+
+Partition views overwritten and rewritten
+-----------------------------------------
+
+At 15:18 a trial beside the run, on a build folder that shared this run's
+partition folder, started ``make`` for the top's GDS there. That make
+rewrote the partition's three timing views and LEF from the placed
+database, whose ``clk`` pin carries the whole unbuilt clock net (1,355 fF at
+TT against 7.9 fF), and reran the partition's three ECO rounds, which again
+found nothing to repair and copied the routed database. It was stopped, and
+at 15:50 the three final views were written again by this run's own recipe
+(``flow/views.tcl`` on the unchanged final database and parasitics, one
+corner a session). The LEF came out equal to that of ``s13``. No stage of
+this run read the views between 15:18 and 15:50, since the third ECO round
+had loaded its libraries at 15:09. A sign-off of the first round's database
+that the trial started at 15:23 read the overwritten views and failed on
+slew, slack and port skew at the partitions' clock pins, so its result does
+not count. It was started again at 15:50 on the rewritten views.
+
+State at this record
+--------------------
+
+When this record was written, the third round was in its route, the top's
+sign-off, the views and the own checks had not run, and the run had no
+verdict for the top.
