@@ -97,6 +97,28 @@ that the trial started at 15:23 read the overwritten views and failed on
 slew, slack and port skew at the partitions' clock pins, so its result does
 not count. It was started again at 15:50 on the rewritten views.
 
+Sign-off of the first round's database
+---------------------------------------
+
+Since the second and third rounds keep their source, the first round's
+routed database is what the stage hands on. Its final stage and GDS were
+built on a copy and ``signoff run signoff/crp_top.toml`` was started on it
+with its own output folder at 15:50. By this record its first 15 checks had
+passed, among them slack (30 of 30), electrical (19 of 19), parasitics,
+corners, LVS and crossings. The worst slack in its timing reports:
+
+======= ======= ============ ============
+Mode    Corner  Setup        Hold
+======= ======= ============ ============
+func    SS      +14.2 ps     +18.8 ps
+func    FF      +211.5 ps    +7.4 ps
+shift   SS      +114.6 ps    +18.8 ps
+shift   FF      +231.1 ps    +7.4 ps
+======= ======= ============ ============
+
+Its clocks, DRC, gate simulation and remaining checks had not finished, so
+it has no verdict.
+
 State at this record
 --------------------
 
