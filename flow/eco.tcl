@@ -384,12 +384,12 @@ set grid [$block getGCellGrid]
 set grid_x [$grid getGridPatternX 0]
 set grid_y [$grid getGridPatternY 0]
 set die [$block getDieArea]
-# A marker of the whole-area check on a changed net sends that net back to
-# the router, since the router's own count can miss it (e02, one corner
-# spacing on M3). The top routes it on the whole grid again, because a window
-# around two nets still grew past 47 GB there. A trial on the build of s09
-# left 4 such markers after the first pass and 2 after the second, so the
-# router gets two more passes.
+# A marker of the whole-area check between a changed net and another shape
+# sends that net back to the router, since the router's own count can miss it
+# (e02, one corner spacing on M3). The top routes it on the whole grid again,
+# because a window around two nets still grew past 47 GB there. A trial on
+# the build of s09 left 4 such markers after the first pass and 2 after the
+# second, so the router gets two more passes.
 set eco_check_passes 3
 set check_area {}
 set changed {}
@@ -483,7 +483,12 @@ for {set pass 1} {1} {incr pass} {
     set check_area $area
   }
   drt::check_drc -output_file $build/reports/${eco_stage}_check.rpt -box $check_area
+  # A marker on one net alone is left to sign-off's deck. The router leaves
+  # such markers on every clean route of the top (196 on s15's routed top),
+  # and in s15 four of them on net8883 outlived three passes and cost the
+  # second round.
   set new 0
+  set single 0
   set old 0
   set marked {}
   foreach marker [read_markers $build/reports/${eco_stage}_check.rpt] {
@@ -493,16 +498,18 @@ for {set pass 1} {1} {incr pass} {
         lappend names $name
       }
     }
-    if {[llength $names] && ![dict exists $source_markers $marker]} {
+    if {![llength $names] || [dict exists $source_markers $marker]} {
+      incr old
+    } elseif {[llength [lindex $marker 1]] < 2} {
+      incr single
+    } else {
       incr new
       foreach name $names {
         dict set marked $name 1
       }
-    } else {
-      incr old
     }
   }
-  puts "eco: [dict size $changed] nets changed, router $violations violations, check $new new markers on changed nets and $old others"
+  puts "eco: [dict size $changed] nets changed, router $violations violations, check $new new markers between changed nets and others, $single new on one net alone, $old others"
   if {$violations == 0 && $new == 0} {
     break
   }
