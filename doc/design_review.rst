@@ -286,10 +286,22 @@ plan alone.
        both corners, and hangs the clock gates two trunk levels above their
        taps.
      - Run ``e05``, and the clock balance check in the release run ``s15``
+   * - R22
+     - The ECO stage's route check sent every new marker on a changed net
+       back to the router. Markers between shapes of one net alone, which
+       the router leaves on every clean route of the top (196 on the routed
+       top of ``s15``), outlived three passes on ``net8883`` and kept the
+       second round's source, with its centring, in ``s15``.
+     - medium
+     - A new marker on one net alone is counted and left to sign-off's
+       deck. A marker between a changed net and another shape still sends
+       the net back to the router.
+     - Run ``e06``, and sign-off's DRC in the release run ``s16``
 
 Rows S1 to S5 come from a second review of the revised lock and credit
 protocol, made in the same way, and row R11 is a case that the first review
 left to the protocol model. Row R12 was found at the top's first global
 route, row R13 at its first sign-off, rows R14 to R16 at the first whole
 ``make signoff``, rows R17 to R19 in the records of release 1.0, row R20 in
-the first run of release 1.0.1, and row R21 in run ``e05``.
+the first run of release 1.0.1, row R21 in run ``e05`` and row R22 in run
+``e06``.

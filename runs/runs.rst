@@ -366,6 +366,17 @@ figure that rests on the register file's typical-only model is an estimate.
      - 0
      - 0 router violations (first round)
      - 
+   * - ``e06``
+     - crp_top
+     - second and third ECO rounds on a copy of ``s15``'s first round, with
+       markers on one net left to sign-off's deck; mean offset +1.8 ps at
+       SS and -1.8 ps at FF once routed
+     - +12.1 routed (second round), +12.2 (third)
+     - 0
+     - +7.3 routed (second round), +7.4 (third)
+     - 0
+     - 0 router violations
+     - 
    * - ``b02``
      - both
      - bench, coverage and mutants
