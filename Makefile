@@ -67,6 +67,11 @@ ci: test ci-flow
 # runs/signoff.csv from this run.
 SIGNOFF_FLAGS ?=
 SIGNOFF_THREADS ?= 4
+# Every make below reads the partition's final views. Without them the top's
+# tree stage would take the partition's tree stage insertion as its input, and
+# check-cells, whose prerequisites are every database of a level, rebuilt the
+# signed-off top from its tree stage on (s16).
+signoff: export PARTITION_VIEWS = final
 signoff:
 	$(MAKE) finish-crp_partition PARTITION_VIEWS=final
 	mkdir -p build/logs
