@@ -59,13 +59,13 @@ Every SDC file sources the sign-off command's helper, whose
 ``at_mean_arrival`` returns the reference of each port delay (section Port
 budgets). A tool without that helper needs the same reference set by hand.
 
-The recorded run ``s09`` wrote this set, 17 files, and ``make views`` passed
+The release run ``s16`` wrote this set, 17 files, and ``make views`` passed
 on it.
 
 ================================ =========
 File                             Size (MB)
 ================================ =========
-``crp_partition.gds``            29.7
+``crp_partition.gds``            29.8
 ``crp_partition.spef``           35.2
 ``crp_partition.v``              2.7
 ``crp_partition.lef``            0.1
@@ -189,10 +189,10 @@ since their drops add.
 ========== ======= ============================================== =========
 Level      Share   Result                                         Run
 ========== ======= ============================================== =========
-partition  0.7%    0.623%, an estimate, since each bank is taken  ``s09``
+partition  0.7%    0.623%, an estimate, since each bank is taken  ``s16``
                    at 1.5 mW for want of a corner model
-top        1.8%    0.59% on VDD, 1.20% on VSS, an estimate, with  ``s09``
-                   each partition at its own 36.82 mW
+top        1.8%    0.59% on VDD, 1.20% on VSS, an estimate, with  ``s16``
+                   each partition at its own 36.84 mW
 ========== ======= ============================================== =========
 
 Clocks
@@ -207,35 +207,36 @@ clocked with the top's.
 
 Insertion delay is taken from the top's clock pin to the registers' clock
 pins, and within a partition from the partition's ``clk`` pin, with the
-extracted parasitics of ``s09``. The spread is the earliest and latest
+extracted parasitics of ``s16``. The spread is the earliest and latest
 register and the skew between them.
 
 One trunk of ``BUFx16f`` repeaters runs from the ``clk`` port to a tap above
 each partition. Each tap drives the partition's ``clk`` pin and the tree of
 the top's registers above that partition, and each clock gate of the top
-hangs one trunk level higher. The top's trees are delayed until their
+hangs two trunk levels higher. The top's trees are delayed until their
 registers meet the partitions' registers at SS and FF, so both share the
 trunk and no register of the top is clocked late on purpose.
 
 ================================ ======== ========== ================ ==========
 Clock and registers              Corner   Mean (ps)  Spread (ps)      Skew (ps)
 ================================ ======== ========== ================ ==========
-``clk``, top registers           SS       487.3      477.8 to 501.5   23.7
-``clk``, top registers           FF       309.8      299.2 to 325.2   26.0
-``clk``, partitions' registers   SS       483.2      480.1 to 484.8
-``clk``, partitions' registers   FF       303.3      300.7 to 306.9
-``reg_clk``, top registers       SS       72.8       70.7 to 74.9     4.2
-``reg_clk``, top registers       FF       43.4       41.6 to 45.1     3.5
-``clk`` within a partition       SS       215.3      206.0 to 231.0   25.0
-``clk`` within a partition       FF       125.2      115.3 to 140.0   24.7
+``clk``, top registers           SS       489.4      477.2 to 505.6   28.4
+``clk``, top registers           FF       313.0      301.4 to 326.0   24.6
+``clk``, partitions' registers   SS       491.1      484.5 to 494.3
+``clk``, partitions' registers   FF       311.2      306.8 to 316.1
+``reg_clk``, top registers       SS       77.1       71.3 to 81.7     10.4
+``reg_clk``, top registers       FF       47.3       41.6 to 51.2     9.7
+``clk`` within a partition       SS       215.1      205.0 to 230.6   25.6
+``clk`` within a partition       FF       125.0      115.1 to 139.6   24.5
 ================================ ======== ========== ================ ==========
 
-The rows come from the clock balance check of ``s09``. The partitions'
+The rows come from the clock balance check of ``s16``. The partitions'
 registers are given by each partition's clock pin plus its mean insertion,
-and stand 2.5 to 7.2 ps before the top's mean at SS and 2.9 to 9.1 ps
-before it at FF, against a tolerance of 10 ps. The ECO stage set them there
-on the extracted wires (``s05`` before that stage: 8.7 ps before to 16.6 ps
-after at SS).
+and stand 4.9 ps before to 4.9 ps after the top's mean at SS and 6.1 ps
+before to 3.1 ps after it at FF, against a tolerance of 10 ps. Their mean
+offset is +1.7 ps at SS and -1.8 ps at FF, against 2 ps. The ECO stage set
+them there on the extracted wires (13.3 ps before to 23.4 ps after at SS
+before that stage).
 
 Port budgets
 ------------
@@ -393,22 +394,26 @@ Physical-only cells and macros are not counted in the share, and
 counted as a macro. For each file it prints the instance count, the Vt mix
 and the share, and it ends with ``CELL LIST PASS`` or ``CELL LIST FAIL``
 (exit status 0 or 1). ``selftest`` runs ``check`` on two bad netlists of the
-repository, which must fail. The check of ``s04`` passed on every netlist
-and database of both levels, with 0.0% SLVT in the partition (0 of 21,708
-cells) and 0.4% at the top (89 of 21,651).
+repository, which must fail. The check of ``s16`` passed on every netlist
+and database of both levels, with 0.0% SLVT in the partition (0 of 21,951
+cells) and 0.4% at the top (93 of 21,874).
 
 Open items
 ----------
 
-These stand at ``s09``, and none is on the pending list.
+These stand at ``s16``, and none is on the pending list.
 
-- The partitions' registers arrive up to 9.1 ps before the top's mean at FF
-  against a tolerance of 10 ps, and the top's setup slack at SS is +1.3 ps.
-  Both margins are thin.
+- Flat timing misses setup at SS in func mode by 9.0 ps where the top's
+  ``u_regs.cfg_class_enable`` reach ``u_part7`` with 207.6 ps of slew. The
+  partition's views carry single-valued setup constraints written for an
+  input edge of no slew, so a chip that times the partition by its views
+  reads this path 71 ps too short. Slow edges into the partition's inputs
+  need the netlist or a margin of that size.
+- The partitions' mean clock offset is -1.8 ps at FF against 2 ps.
 - The register file has no layout. Its instances are empty cells named
   ``fakeregfile_128x64`` in both GDS files, and the chip must supply that
   cell's layout.
 - The ECO stage's route works through the whole block at the top, where its
-  first round took 44.7 minutes in two passes and its second 19.8 minutes
-  in ``s09``. Its windowed form has not converged on a partition
+  three rounds took 27.9, 25.8 and 23.8 minutes in one pass each in
+  ``s16``. Its windowed form has not converged on a partition
   (run ``e01``) and ran out of memory at the top (``s05``).

@@ -377,6 +377,18 @@ figure that rests on the register file's typical-only model is an estimate.
      - 0
      - 0 router violations
      - 
+   * - ``s16``
+     - both
+     - release run of 1.0.1 from a clean checkout of ``157cf7a``, SIGNOFF
+       PASS at both levels; own checks in a second invocation after the
+       first rebuilt the top; flat timing misses setup at SS by 9.0 ps,
+       clock balance mean +1.7 ps at SS and -1.8 ps at FF
+     - +46.1 partition; top +13.0 (third round routed, sign-off)
+     - 0
+     - +7.1 partition; top +7.5 (sign-off)
+     - 0
+     - 0 (sign-off's windows)
+     - 
    * - ``b02``
      - both
      - bench, coverage and mutants
@@ -400,6 +412,7 @@ figure that rests on the register file's typical-only model is an estimate.
 The records are in this folder, one file a run, with the placement pictures
 ``crp_partition_place.png`` and ``crp_top_place.png`` of ``p03`` and ``t01``
 and the final layout pictures ``crp_partition_final.png`` and
-``crp_top_final.png`` of ``s09``. ``signoff.csv`` holds the figures of the
-whole sign-off run ``s09``, and ``s09-paths.rst`` its worst paths, which
-``scripts/path_excerpt.py`` generates from the sign-off reports.
+``crp_top_final.png`` of ``s16``. ``signoff.csv`` holds the figures of the
+sign-off run ``s16``, and ``s16-paths.rst`` its worst paths (``s09-paths.rst``
+those of release 1.0), which ``scripts/path_excerpt.py`` generates from the
+sign-off reports.
