@@ -389,6 +389,16 @@ figure that rests on the register file's typical-only model is an estimate.
      - 0
      - 0 (sign-off's windows)
      - 
+   * - ``e07``
+     - both
+     - flat session of ``s16`` with one input driver of ``u_part7`` sized up,
+       its endpoint from -9.0 to +46.5 ps
+     - -1.2 (flat, func, SS)
+     - 
+     - 
+     - 
+     - 
+     - 
    * - ``b02``
      - both
      - bench, coverage and mutants

@@ -179,7 +179,8 @@ What failed or went unchecked
 -----------------------------
 
 * Flat timing fails in func mode at SS by 9.0 ps, so release 1.0.1 is not
-  made. No fix was tried. Bounding the slew at the partitions' inputs in
+  made. A probe on the flat session alone sized one driver up and read
+  +46.5 ps on that endpoint (run ``e07``). No fix is in the flow. Bounding the slew at the partitions' inputs in
   the top, and writing the views for that slew, is the fix to try.
 * The own checks did not run in the first invocation, and the top's tree
   and global route stages were restored from ``s15`` by their content.
