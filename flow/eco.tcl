@@ -165,9 +165,21 @@ foreach line [split [read $handle] \n] {
 close $handle
 dict for {name limit} $slew_limits {
   set pin [get_pins -quiet $name]
-  if {$pin eq "" || [get_property $pin direction] ne "output"} {
-    puts "eco: $name is not a driver and is left to repair_design"
+  if {$pin eq ""} {
+    puts "eco: $name is not a pin and is left to repair_design"
     continue
+  }
+
+  # a load over its limit
+  # A partition pin carries the views' input slew bound, so the miss is at
+  # the load and its driver is sized until that load meets the bound.
+  set judged $pin
+  if {[get_property $pin direction] ne "output"} {
+    set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $pin] != 1} {
+      puts "eco: $name has no single driver and is left to repair_design"
+      continue
+    }
   }
   set inst [get_cells -of_objects $pin]
   set cell [get_name [get_property $inst liberty_cell]]
@@ -175,13 +187,13 @@ dict for {name limit} $slew_limits {
     puts "eco: $name is driven by $cell, which is not sized here"
     continue
   }
-  set slew [get_property $pin slew_max]
+  set slew [get_property $judged slew_max]
   foreach next [lrange $sizes [expr {[lsearch $sizes $size] + 1}] end] {
     if {[[ord::get_db] findMaster $kind$next$flavour] eq "NULL"} {
       continue
     }
     replace_cell $inst $kind$next$flavour
-    set slew [get_property $pin slew_max]
+    set slew [get_property $judged slew_max]
     if {$slew <= $limit * (1 - $eco_slew_margin / 100.0)} {
       break
     }

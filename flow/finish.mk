@@ -99,7 +99,7 @@ build/%/6_final.gds: build/%/6_final_gds.deps
 ifeq ($(PARTITION_VIEWS),final)
 final_views := $(foreach view,slow typical fast,build/crp_partition/views/crp_partition_$(view).lib)
 $(final_views): build/crp_partition/views/crp_partition_%.lib: build/crp_partition/6_final.odb \
-    build/crp_partition/6_final.spef flow/views.tcl flow/supply_pins.tcl flow/settings/crp_partition.tcl \
+    build/crp_partition/6_final.spef flow/views.tcl flow/input_slew.tcl flow/supply_pins.tcl flow/settings/crp_partition.tcl \
     flow/settings/crp_partition_finish.tcl constraints/crp_partition.func.sdc
 	mkdir -p build/crp_partition/views
 	LEVEL=crp_partition BUILD_DIR=build/crp_partition KIT_DIR=$(KIT_DIR) THREADS=$(PNR_THREADS) \

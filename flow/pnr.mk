@@ -62,7 +62,7 @@ build/%/3_place_png.deps: build/%/3_place.odb flow/image.tcl FORCE
 	$(content_stamp)
 
 # partition views, one corner a session
-build/crp_partition/views/crp_partition_%.lib: build/crp_partition/3_place.odb flow/abstract.tcl flow/supply_pins.tcl \
+build/crp_partition/views/crp_partition_%.lib: build/crp_partition/3_place.odb flow/abstract.tcl flow/input_slew.tcl flow/supply_pins.tcl \
     flow/settings/crp_partition.tcl constraints/crp_partition.func.sdc
 	mkdir -p build/crp_partition/views
 	LEVEL=crp_partition BUILD_DIR=build/crp_partition KIT_DIR=$(KIT_DIR) THREADS=$(PNR_THREADS) \
