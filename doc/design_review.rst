@@ -297,11 +297,26 @@ plan alone.
        deck. A marker between a changed net and another shape still sends
        the net back to the router.
      - Run ``e06``, and sign-off's DRC in the release run ``s16``
+   * - R23
+     - The partition's views gave each input setup and hold values written
+       for an edge of no slew. At the top of ``s16``, BUFx2 drivers on about
+       42 fF gave 207.6 ps and 292.1 ps of slew at ``u_part7``'s
+       ``cfg_class_enable[2]`` and ``[3]``. The top's sign-off read +62.4 ps
+       at the first pin while flat timing missed setup at SS by 9.0 ps behind
+       it (run ``e07``).
+     - high
+     - The views table each input's setup and hold over its slew from 5 to
+       320 ps. A single value at 80 ps, tried first, charged every input
+       about 26 ps and left the top's global route at -42.2 ps in ``s17``
+       (run ``e08``). The ECO stage sizes the driver of a load pin over
+       its slew limit.
+     - The top's global route in run ``e08``. Flat timing on the tabled
+       views has not run.
 
 Rows S1 to S5 come from a second review of the revised lock and credit
 protocol, made in the same way, and row R11 is a case that the first review
 left to the protocol model. Row R12 was found at the top's first global
 route, row R13 at its first sign-off, rows R14 to R16 at the first whole
 ``make signoff``, rows R17 to R19 in the records of release 1.0, row R20 in
-the first run of release 1.0.1, row R21 in run ``e05`` and row R22 in run
-``e06``.
+the first run of release 1.0.1, row R21 in run ``e05``, row R22 in run
+``e06`` and row R23 in run ``e07``.

@@ -51,7 +51,14 @@ database and its parasitics, one corner in each session, so that every
 model has its own corner's clock-to-output. They are timed with the
 functional SDC less its ``set_driving_cell`` commands, which would otherwise
 add the clock port's driver to every arc. ``scan_en`` and ``scan_mode`` stay
-free, so the models keep the shift arcs. The register file
+free, so the models keep the shift arcs.
+
+Each input's setup and hold constraints are tables over the input's own
+slew, at 5, 20, 40, 80, 160 and 320 ps, written from one model at each of
+these slews. Setup rises by about a third of the slew and hold falls with
+it, so a single value would hold for one slew only (run ``e08``). Every
+data input carries ``max_transition : 320``, the table's last point. The
+register file
 ``fakeregfile_128x64`` has a typical view only, which serves all three
 corners, so the arcs through the banks are estimates in each model.
 

@@ -24,8 +24,6 @@ puts $handle [join $kept \n]
 close $handle
 read_sdc $build/abstract_$view.sdc
 unset_case_analysis [get_ports $free_ports]
-source flow/input_slew.tcl
-puts "views: [bound_input_slew $input_slew_bound] data inputs bounded at $input_slew_bound ps"
 
 # parasitics
 source $rc_file
@@ -39,8 +37,9 @@ if {[file exists $build/$view_source.spef]} {
 set_clock_latency -source 0 [all_clocks]
 
 # views
-write_timing_model -library_name $::env(LEVEL)_$view -cell_name $::env(LEVEL) $build/views/$::env(LEVEL)_$view.lib
-puts "views: [limit_input_slew $build/views/$::env(LEVEL)_$view.lib $input_slew_bound] pins limited"
+source flow/input_slew.tcl
+lassign [write_slew_models $build/views/$::env(LEVEL)_$view.lib $::env(LEVEL)_$view $::env(LEVEL) $input_slews] inputs tables
+puts "views: $inputs data inputs, $tables constraints tabled over input slews of $input_slews ps"
 if {$view eq "typical"} {
   write_abstract_lef -bloat_occupied_layers $build/views/$::env(LEVEL).lef
   source flow/supply_pins.tcl

@@ -1,54 +1,112 @@
-proc clock_port_names {} {
-  set names {}
+proc data_input_ports {} {
+  set clock_names {}
   foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
-      lappend names [get_full_name $source]
+      lappend clock_names [get_full_name $source]
     }
   }
-  return $names
-}
-
-# The views give each input a single setup and hold value, taken at the input
-# slew of this session. Setup is taken at the slew bound and hold at a sharp
-# edge, so that each is the worse case for any edge the top keeps within the
-# bound (e07).
-proc bound_input_slew {bound} {
-  set clock_names [clock_port_names]
-  set data_inputs {}
+  set ports {}
   foreach port [all_inputs] {
     if {[lsearch -exact $clock_names [get_full_name $port]] < 0} {
-      lappend data_inputs $port
+      lappend ports $port
     }
   }
-  set_input_transition -max $bound $data_inputs
-  set_input_transition -min 0 $data_inputs
-  return [llength $data_inputs]
+  return $ports
 }
 
-# The bound goes into the view as each data input's max_transition, so that
-# the top repairs and signs off the slew at the partition's pins against it.
-proc limit_input_slew {lib bound} {
-  set clock_names [clock_port_names]
+proc read_constraints {lib} {
   set handle [open $lib]
-  set lines [split [read $handle] \n]
+  set text [read $handle]
   close $handle
-  set marked 0
-  set group {}
-  set out {}
-  foreach line $lines {
-    lappend out $line
-    if {[regexp {^\s*(pin|bus)\("([^"]+)"\)} $line -> kind name]} {
-      set group [expr {$kind eq "pin" ? $name : {}}]
+  set values {}
+  set pin {}
+  set type {}
+  set edge {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(pin|bus)\("([^"]+)"\)} $line -> kind pin]} {
       continue
     }
-    if {$group ne "" && [regexp {^(\s*)direction : input;} $line -> indent]
-        && [lsearch -exact $clock_names $group] < 0} {
-      lappend out [format "%smax_transition : %.5f;" $indent $bound]
-      incr marked
+    if {[regexp {^\s*timing_type : (\w+);} $line -> type]} {
+      continue
+    }
+    if {[regexp {^\s*(rise|fall)_constraint\(scalar\)} $line -> edge]} {
+      continue
+    }
+    if {$edge ne "" && [regexp {^\s*values\("([^"]+)"\);} $line -> value]} {
+      dict set values "$pin $type $edge" $value
+      set edge {}
+    }
+  }
+  return $values
+}
+
+# Each setup and hold constraint becomes a table over the input's slew, one
+# model written for each slew. A single value holds for one slew only, and
+# the top's drivers gave up to 292 ps at the partition pins in s16, where a
+# model taken at a sharp edge read one path 71 ps short (e07).
+proc write_slew_models {lib library cell slews} {
+  set ports [data_input_ports]
+  set names {}
+  foreach port $ports {
+    lappend names [get_full_name $port]
+  }
+  set tables {}
+  foreach slew $slews {
+    set_input_transition $slew $ports
+    write_timing_model -library_name $library -cell_name $cell $lib.$slew
+    foreach {key value} [read_constraints $lib.$slew] {
+      dict lappend tables $key $value
+    }
+  }
+  set handle [open $lib.[lindex $slews 0]]
+  set lines [split [read $handle] \n]
+  close $handle
+  foreach slew $slews {
+    file delete $lib.$slew
+  }
+
+  # tables in place of the single values
+  set index [join $slews ", "]
+  set out {}
+  set pin {}
+  set type {}
+  set edge {}
+  set tabled 0
+  foreach line $lines {
+    if {[regexp {^(\s*)lu_table_template\(template_1\)} $line -> indent]} {
+      lappend out "${indent}lu_table_template(input_slew_constraint) \{"
+      lappend out "${indent}  variable_1 : constrained_pin_transition;"
+      lappend out "${indent}  index_1(\"$index\");"
+      lappend out "${indent}\}"
+    }
+    if {[regexp {^\s*(pin|bus)\("([^"]+)"\)} $line -> kind pin]} {
+      lappend out $line
+      continue
+    }
+    if {[regexp {^\s*timing_type : (\w+);} $line -> type]} {
+      lappend out $line
+      continue
+    }
+    if {[regexp {^(\s*)(rise|fall)_constraint\(scalar\)} $line -> indent edge]} {
+      lappend out "${indent}${edge}_constraint(input_slew_constraint) \{"
+      lappend out "${indent}  index_1(\"$index\");"
+      continue
+    }
+    if {$edge ne "" && [regexp {^(\s*)values\(} $line -> indent]} {
+      lappend out "${indent}values(\"[join [dict get $tables "$pin $type $edge"] {, }]\");"
+      set edge {}
+      incr tabled
+      continue
+    }
+
+    # the tables end at the last slew
+    lappend out $line
+    if {[lsearch -exact $names $pin] >= 0 && [regexp {^(\s*)direction : input;} $line -> indent]} {
+      lappend out [format "%smax_transition : %.5f;" $indent [lindex $slews end]]
     }
   }
   set handle [open $lib w]
   puts -nonewline $handle [join $out \n]
   close $handle
-  return $marked
+  return [list [llength $ports] $tabled]
 }

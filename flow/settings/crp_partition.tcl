@@ -99,6 +99,6 @@ set scan_chain_end_exclude sync_stage1
 # views
 set view_source 3_place
 set view_corners {slow SS typical TT fast FF}
-# The views hold for input edges up to this slew, which the top keeps at the
-# partition's pins. BUFx2 drivers at the top gave up to 292 ps in s16 (e07).
-set input_slew_bound 80
+# Each input's setup and hold are tabled over these slews, up to the cells'
+# own limit of 320 ps.
+set input_slews {5 20 40 80 160 320}
