@@ -399,6 +399,25 @@ figure that rests on the register file's typical-only model is an estimate.
      - 
      - 
      - 
+   * - ``s17``
+     - both
+     - release run of ``446c000``, views at an 80 ps input edge; the top's
+       first ECO round lost 66 ps once routed
+     - -56.9 (top, first ECO round)
+     - -159.0
+     - +2.6
+     - 
+     - 
+     - 
+   * - ``e08``
+     - crp_top
+     - global route on partition views tabled over input slew
+     - +5.7 (``s17``: -42.2)
+     - 0.0
+     - +10.0
+     - 
+     - 0 misses
+     - 
    * - ``b02``
      - both
      - bench, coverage and mutants
