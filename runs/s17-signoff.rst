@@ -42,6 +42,15 @@ of slew at their outputs::
 
     eco: round 1 routed, setup -56.9 ps at SS (-66.2 ps from the session), hold 2.6 ps at FF (-4.5 ps)
 
+Two of those buffers are new in the round. The source's three pins over
+the 80 ps limit include ``u_part7/cfg_max_flits[1]`` (91.8 ps), and the
+round's ``repair_design`` split that net with ``wire17786``, a BUFx2, and
+``wire17781``, a BUFx3. The session times a new cell without its wire, and
+routed, ``wire17786`` drives 20.2 fF at 102.4 ps of slew::
+
+     2   20.2  102.4   47.5  829.0 v wire17786/Y (BUFx2_ASAP7_75t_L)
+     2   14.1   49.3   39.0 1203.6 v wire17781/Y (BUFx3_ASAP7_75t_L)
+
 The round left six partition pins over their 80 ps limit, up to 144.1 ps
 at ``u_part2/cfg_max_flits[1]``. Its session had sized three drivers of
 pins over the limit from BUFx2 to BUFx3 and read 14.8 to 19.7 ps at their
