@@ -402,10 +402,10 @@ figure that rests on the register file's typical-only model is an estimate.
    * - ``s17``
      - both
      - release run of ``446c000``, views at an 80 ps input edge; the top's
-       first ECO round lost 66 ps once routed
-     - -56.9 (top, first ECO round)
-     - -159.0
-     - +2.6
+       first two ECO rounds lost 66 and 54 ps once routed, stopped
+     - -39.4 (top, second ECO round)
+     - -94.6
+     - +7.3
      - 
      - 
      - 

@@ -3,7 +3,7 @@ Run s17: release run of 1.0.1 with views for an 80 ps input edge
 
 ``make signoff THREADS=8 PNR_THREADS=8 SIGNOFF_THREADS=4 SIGNOFF_FLAGS=--record``
 started from a clean checkout of commit ``446c000`` with an empty build
-folder, in one invocation, at 21:54. Against ``s16`` it writes the
+folder, in one invocation, at 21:54 and stopped at 02:59 in the top's third ECO round. Against ``s16`` it writes the
 partition's views with every input's setup taken at an edge of 80 ps and
 hold at a sharp edge, marks 80 ps as each input's ``max_transition``, and
 lets the ECO stage size the driver of a load pin over its slew limit
@@ -62,8 +62,19 @@ Round   Session setup  Routed setup   Session hold   Routed hold
         at SS          at SS          at FF          at FF
 ======= ============== ============== ============== ==============
 1       +9.3 ps        -56.9 ps       +7.1 ps        +2.6 ps
-2       +14.5 ps       running        +7.3 ps        running
+2       +14.5 ps       -39.4 ps       +7.3 ps        +7.3 ps
 ======= ============== ============== ============== ==============
+
+The second round's route took 44.3 minutes and lost 54 ps the same way.
+Its worst path, from ``u_regs.cfg_max_flits[2]_reg`` to ``u_part7``, runs
+through ``wire17890``, a BUFx2 that the round's ``repair_design`` added::
+
+    eco: round 2 routed, setup -39.4 ps at SS (-54.0 ps from the session), hold 7.3 ps at FF (-0.0 ps)
+     2   26.0  131.1   51.9  955.5 v wire17890/Y (BUFx2_ASAP7_75t_L)
+
+The second round left no pin over its limit. The run was stopped at 02:59
+in the third round's session, since no round that sizes cells only could
+win back 49 ps, and the top has no sign-off verdict.
 
 Run ``e08`` measured the cause on this partition: an input's setup rises by
 about a third of its slew, so a single value at 80 ps charges the sharp
@@ -73,7 +84,13 @@ edges that most of the top's drivers give, and the tabled views of commit
 What failed or went unchecked
 -----------------------------
 
-* The ECO stage's first round lost 66 ps from its session once routed and
-  missed the stage's margins. Part 2 of the release is not met by this run.
+* The ECO stage's first and second rounds lost 66 ps and 54 ps from their
+  sessions once routed, each through BUFx2 buffers that the round's
+  ``repair_design`` added and timed without their wires. The top has no
+  sign-off verdict, and flat timing, the clock balance check and the other
+  own checks did not run.
+* ``repair_design`` in an ECO round is not fixed. The tabled views remove
+  the 80 ps pin limit that set it off here, but nothing keeps it from
+  adding buffers that its session cannot time.
 * The tabled views came after this run's commit, and no release run has
   used them.
