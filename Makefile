@@ -44,6 +44,7 @@ check-rtl-freeze:
 # function checks of both levels
 test: check-rtl-freeze
 	python3 -m unittest discover -s model -p 'test_*.py'
+	python3 -m unittest discover -s tests -p 'test_*.py'
 	$(MAKE) check-credit-equivalence credit-equivalence-selftest
 	$(MAKE) reset-x
 	failed=0; for level in $(LEVELS); do \

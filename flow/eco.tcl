@@ -209,16 +209,94 @@ dict for {name limit} $slew_limits {
 # RSZ-0074 on s09 on a net whose global route the first round had left
 # reaching one of its two pins. A repair that stops keeps the source.
 set setup_moves [expr {$eco_round == 1 ? {-skip_pin_swap} : {-skip_pin_swap -skip_buffering -skip_buffer_removal -skip_gate_cloning}}]
-if {[catch {
-  repair_timing -setup -setup_margin [expr {$eco_setup_margin + $eco_margin_guard}] {*}$setup_moves
-  repair_timing -hold -hold_margin [expr {$eco_hold_margin + $eco_margin_guard}] -max_buffer_percent $hold_buffer_percent
-} message]} {
-  puts "eco: the repair stopped ($message), the routed database is kept"
-  keep_routed
-  exit
+proc repair {} {
+  global eco_setup_margin eco_hold_margin eco_margin_guard hold_buffer_percent setup_moves
+  if {[catch {
+    repair_timing -setup -setup_margin [expr {$eco_setup_margin + $eco_margin_guard}] {*}$setup_moves
+    repair_timing -hold -hold_margin [expr {$eco_hold_margin + $eco_margin_guard}] -max_buffer_percent $hold_buffer_percent
+  } message]} {
+    puts "eco: the repair stopped ($message), the routed database is kept"
+    keep_routed
+    exit
+  }
 }
-set session_setup [expr {[sta::worst_slack_scene $setup_corner max] * 1e12}]
-set session_hold [expr {[sta::worst_slack_scene $hold_corner min] * 1e12}]
+repair
+
+# wires of the changed nets
+# The route's parasitics have no wire for a cell that the repair added, so
+# the session timed its nets as bare pins. In s17 the first round read
+# +9.3 ps in its session and -56.9 ps once routed, through a BUFx2 that
+# repair_design had added. Each net on a new cell, and each net whose pins
+# the repair changed, takes its placement estimate inside the route's
+# parasitics, and the repair runs again on that timing, which read -58.3 ps
+# on s17's first round (e09). The clock balance buffers keep the parasitics
+# that their own trials were judged with.
+proc changed_nets {} {
+  global place_before pins_before
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[info exists place_before([$inst getName])]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [info exists pins_before([$net getName])] && $pins_before([$net getName]) ne [net_pins $net]} {
+      dict set nets [$net getName] $net
+    }
+  }
+  foreach name [dict keys $nets] {
+    set net [dict get $nets $name]
+    if {[$net getTermCount] < 2} {
+      dict unset nets $name
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[string match clkbuf_balance_* [[$iterm getInst] getName]]} {
+        dict unset nets $name
+        break
+      }
+    }
+  }
+  return [dict keys $nets]
+}
+
+proc time_changed_nets {nets} {
+  global build eco_stage eco_source corners
+  set handle [open $build/${eco_stage}_estimated_nets.txt w]
+  puts $handle [join $nets \n]
+  close $handle
+  estimate_parasitics -placement -spef_file $build/${eco_stage}_estimate.spef
+  foreach corner $corners {
+    puts [exec python3 flow/spef_merge.py $build/$eco_source.spef $build/${eco_stage}_estimate_$corner.spef \
+      $build/${eco_stage}_estimated_nets.txt $build/${eco_stage}_session_$corner.spef]
+    read_spef -corner $corner $build/${eco_stage}_session_$corner.spef
+    file delete $build/${eco_stage}_estimate_$corner.spef $build/${eco_stage}_session_$corner.spef
+  }
+}
+
+set wire_pass 0
+while 1 {
+  set nets [changed_nets]
+  if {$nets ne {}} {
+    time_changed_nets $nets
+  }
+  set session_setup [expr {[sta::worst_slack_scene $setup_corner max] * 1e12}]
+  set session_hold [expr {[sta::worst_slack_scene $hold_corner min] * 1e12}]
+  puts [format "eco: round %d session, pass %d, %d changed nets estimated, setup %.1f ps at %s, hold %.1f ps at %s" \
+    $eco_round $wire_pass [llength $nets] $session_setup $setup_corner $session_hold $hold_corner]
+  if {$nets eq {} || $wire_pass == $eco_wire_passes ||
+      ($session_setup >= $eco_setup_margin + $eco_margin_guard && $session_hold >= $eco_hold_margin + $eco_margin_guard)} {
+    break
+  }
+  incr wire_pass
+  repair
+}
 puts [format "eco: round %d session, setup %.1f ps at %s, hold %.1f ps at %s" $eco_round $session_setup $setup_corner $session_hold $hold_corner]
 
 # A round that changed no cell keeps its source. In s13 the third round

@@ -418,6 +418,16 @@ figure that rests on the register file's typical-only model is an estimate.
      - 
      - 0 misses
      - 
+   * - ``e09``
+     - crp_top
+     - ECO session on ``s17``'s routed top with the changed nets timed from
+       their placement estimate; route stopped for want of memory
+     - +12.3 (session; without the estimate +9.3, routed in ``s17`` -56.9)
+     - 
+     - +7.1
+     - 
+     - 
+     - 
    * - ``b02``
      - both
      - bench, coverage and mutants

@@ -54,8 +54,9 @@ routed, ``wire17786`` drives 20.2 fF at 102.4 ps of slew::
 The round left six partition pins over their 80 ps limit, up to 144.1 ps
 at ``u_part2/cfg_max_flits[1]``. Its session had sized three drivers of
 pins over the limit from BUFx2 to BUFx3 and read 14.8 to 19.7 ps at their
-loads. A resized cell is timed without its wire in the session, so the
-stage stopped at the first size.
+loads. Those three drivers were new buffers of the round's own
+``repair_design``, which the session timed without their wires, so the
+stage stopped at the first size (run ``e09``).
 
 ======= ============== ============== ============== ==============
 Round   Session setup  Routed setup   Session hold   Routed hold
