@@ -83,6 +83,20 @@ proc delay_root {root count} {
   }
 }
 
+# The probe measures the steps on the earliest group, which can still need
+# no delay once the steps are known. In s18 one buffer on clkbuf_column_0
+# added 17.8 to 27.4 ps at SS to a group that was early by less.
+proc remove_probe {root} {
+  set buffer [root_driver $root]
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  set iterm [sta::sta_to_db_pin $root]
+  $iterm disconnect
+  odb::dbInst_destroy $buffer
+  $iterm connect $input
+  odb::dbNet_destroy $output
+}
+
 proc root_driver {root} {
   set net [[sta::sta_to_db_pin $root] getNet]
   foreach iterm [$net getITerms] {
@@ -156,7 +170,9 @@ proc balance_groups {label groups target {probe NULL}} {
       set count 0
     }
     if {$have && !$count} {
-      error "eco: the probe's group $name needs no delay"
+      remove_probe $root
+      set have 0
+      puts "eco: $label $name needs no delay, its probe buffer is removed"
     }
     delay_root $root [expr {$count - $have}]
     if {$count} {

@@ -51,7 +51,7 @@ build/%/5_route.spef: build/%/5_route.odb ;
 # wires, and centres the top's clock balance there.
 eco_stamp = @mkdir -p $(@D); { md5sum $(filter-out FORCE,$^); echo "ECO=$(ECO)"; } > $@.new; \
   cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
-eco_inputs = flow/eco.tcl $(wildcard flow/settings/*_eco.tcl) $(finish_inputs)
+eco_inputs = flow/eco.tcl flow/spef_merge.py $(wildcard flow/settings/*_eco.tcl) $(finish_inputs)
 build/%/5_eco_1.deps: build/%/5_route.odb build/%/5_route.spef $(eco_inputs) FORCE
 	$(eco_stamp)
 build/%/5_eco_2.deps: build/%/5_eco_1.odb build/%/5_eco_1.spef $(eco_inputs) FORCE

@@ -17,3 +17,7 @@ set eco_neighbour_reach -1.0
 # partition's stage repairs only what misses sign-off's bar.
 set eco_hold_margin 0
 set eco_margin_guard 0
+
+# changed nets timed from their placement estimate
+# Each pass estimates the nets that the repair changed and repairs again.
+set eco_wire_passes 2

@@ -49,7 +49,6 @@ set route_end_iteration 64
 set eco_setup_margin 10
 set eco_hold_margin 5
 set eco_margin_guard 2
-set eco_wire_passes 2
 set eco_slew_margin 5
 set eco_neighbour_reach 1.0
 set eco_neighbour_net_limit 16

@@ -23,3 +23,7 @@ set balance_tap_sizes {BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BU
 set balance_centre_limit 1.5
 # A second sweep gained nothing in trials on the build of s09.
 set balance_centre_sweeps 1
+
+# changed nets timed from their placement estimate
+# Each pass estimates the nets that the repair changed and repairs again.
+set eco_wire_passes 2
