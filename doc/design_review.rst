@@ -312,6 +312,27 @@ plan alone.
        its slew limit.
      - The top's global route in run ``e08``. Flat timing on the tabled
        views has not run.
+   * - R24
+     - The ECO round's session timed every cell that its repair added
+       without a wire, since the route's parasitics have none for it. In
+       ``s17`` a BUFx2 that ``repair_design`` put on a configuration net
+       drove 20.2 fF at 102.4 ps once routed, and the first round read
+       +9.3 ps in its session and -56.9 ps once routed.
+     - high
+     - Each net on a new cell and each net whose pins the repair changed
+       takes its placement estimate inside the route's parasitics, and the
+       repair runs again on that timing. On ``s17``'s first round the
+       session then read -58.3 ps before the second pass.
+     - Run ``e09`` (session), ``tests/test_spef_merge.py``, and the routed
+       rounds of run ``e10``
+   * - R25
+     - The first ECO round measures its delay steps with a probe buffer in
+       front of the earliest group of the top's registers and could not
+       take it out when that group needed no delay. It stopped the top of
+       release run ``s18``.
+     - high
+     - The probe is removed when its group needs no delay.
+     - The first ECO round of run ``e10``
 
 Rows S1 to S5 come from a second review of the revised lock and credit
 protocol, made in the same way, and row R11 is a case that the first review
@@ -319,4 +340,5 @@ left to the protocol model. Row R12 was found at the top's first global
 route, row R13 at its first sign-off, rows R14 to R16 at the first whole
 ``make signoff``, rows R17 to R19 in the records of release 1.0, row R20 in
 the first run of release 1.0.1, row R21 in run ``e05``, row R22 in run
-``e06`` and row R23 in run ``e07``.
+``e06``, row R23 in run ``e07``, row R24 in run ``s17`` and row R25 in run
+``s18``.

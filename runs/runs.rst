@@ -428,6 +428,25 @@ figure that rests on the register file's typical-only model is an estimate.
      - 
      - 
      - 
+   * - ``s18``
+     - both
+     - release run of ``76f9d03`` with tabled views; partition signed off,
+       the top's first ECO round stopped on the clock balance's probe
+     - -25.5 (top, routed source)
+     - -90.4
+     - -19.3
+     - 
+     - 
+     - 
+   * - ``e10``
+     - crp_top
+     - ECO rounds of ``b444078`` on ``s18``'s routed top
+     - +11.4 (first round routed; session +12.0)
+     - 0.0
+     - -4.0
+     - 
+     - 0 misses
+     - 
    * - ``b02``
      - both
      - bench, coverage and mutants
