@@ -39,14 +39,22 @@ estimate, and kept the margins on its first pass::
 
 Setup held to 0.6 ps of the session. Hold lost 11.2 ps on a scan path
 from ``u_xbar.ret_flit[647]_reg`` in the capture group of port 2 to
-``u_xbar.ret_flit[900]_reg`` in that of port 3. Once routed, the capture
-clock reached ``ret_flit[900]_reg`` at 346.6 ps at FF through the two
-balance buffers that the round put in front of port 3's clock gate, and
-the launch clock reached ``ret_flit[647]_reg`` at 281.8 ps. The session
-times the balance buffers' nets on the route's old wire, outside the
-changed-net estimate, so the loss most likely lies in that clock. The
-session's own arrival on this path was not reported, so this is not
-traced. The second round repairs hold on the extracted wires.
+``u_xbar.ret_flit[900]_reg`` in that of port 3, whose clock gate the round
+had put behind two balance buffers. The round's session, repeated on a
+copy at 4 threads to report this path, read it at +13.8 ps. The launch
+clock came within 1.1 ps of the routed one, and the capture clock came
+16.6 ps later once routed, 15.9 ps of it on the clock gate's feed, which the
+round had split::
+
+    session   0.6    6.0   15.3  231.6 ^ clkbuf_balance_616592/Y (BUFx4_ASAP7_75t_L)
+    routed    0.7    7.0   31.2  247.6 ^ clkbuf_balance_616592/Y (BUFx4_ASAP7_75t_L)
+
+The session times that net on the route's old wire to the clock gate, six
+resistors of 1,237 ohm in all and 13.1 fF. The ECO route laid it again in
+34 resistors of 1,842 ohm and 12.8 fF. The clock balance keeps its nets
+outside the changed-net estimate, since its own trials were judged on the
+old wire, and a placement estimate would not have foreseen the reroute.
+The second round repairs hold on the extracted wires.
 
 The partitions' registers against the top's mean:
 
@@ -63,3 +71,37 @@ u_part6    +2.8 / -1.0 ps           +0.9 / -2.7 ps
 u_part7    +0.9 / -2.6 ps           -1.0 / -4.1 ps
 mean       +15.4 / +8.9 ps          +1.8 / +0.5 ps
 ========== ======================== ========================
+
+Second round
+------------
+
+The second round centred the partitions on the top's mean and added 64
+hold buffers. The session timed the 128 nets on them from their estimate::
+
+    eco: round 2 session, pass 0, 128 changed nets estimated, setup 12.7 ps at SS, hold 7.2 ps at FF
+    eco: detailed route in 52.0 minutes
+    eco: round 2 routed, setup 12.7 ps at SS (+0.0 ps from the session), hold 4.9 ps at FF (-2.4 ps)
+    eco: after the route, partitions on average -0.5 ps SS, -0.0 ps FF from the top's mean
+
+Rounds against their sessions, setup at SS and hold at FF:
+
+======= ============== ============== ============== ==============
+Round   Session setup  Routed setup   Session hold   Routed hold
+======= ============== ============== ============== ==============
+1       +12.0 ps       +11.4 ps       +7.3 ps        -4.0 ps
+2       +12.7 ps       +12.7 ps       +7.2 ps        +4.9 ps
+======= ============== ============== ============== ==============
+
+After the second round's route the partitions stood 3.7 ps before to
+6.0 ps after the top's mean at SS and 4.7 ps before to 7.1 ps after it at
+FF, with a mean offset of -0.5 ps at SS and 0.0 ps at FF, by the stage's
+own measure.
+
+Not checked
+-----------
+
+The second round's routed hold of +4.9 ps at FF is 0.1 ps short of the
+stage's 5 ps margin. The third round had begun its session when the run
+was stopped, so the top's final database, its sign-off, flat timing on
+the tabled views and the clock balance check did not run. The clock
+figures above are the ECO stage's own, not the check's.

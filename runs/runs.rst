@@ -440,10 +440,11 @@ figure that rests on the register file's typical-only model is an estimate.
      - 
    * - ``e10``
      - crp_top
-     - ECO rounds of ``b444078`` on ``s18``'s routed top
-     - +11.4 (first round routed; session +12.0)
+     - ECO rounds of ``b444078`` on ``s18``'s routed top, two of three
+       rounds routed, stopped in the third
+     - +12.7 (second round routed; session +12.7)
      - 0.0
-     - -4.0
+     - +4.9
      - 
      - 0 misses
      - 
