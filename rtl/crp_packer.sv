@@ -3,7 +3,6 @@ module crp_packer (
   input  logic             rst_n,
   input  logic             scan_en,
   input  logic [3:0]       cfg_max_flits,
-  input  logic             enqueue_next,
   input  logic [4:0]       head_valid,
   input  logic [4:0]       head_same,
   input  logic [3:0][4:0]  head_units,
@@ -192,18 +191,45 @@ module crp_packer (
     end
   end
 
+  // delay budget
+  // A flit may be held or wait for the units of a sector that joined it for
+  // two cycles in all. A flit that has waited for its port spends the whole
+  // budget, so the lock and credit latencies are never lengthened.
+  logic       delay_one;
+  logic       delay_two;
+  logic       fresh;
+  logic [3:0] fresh_entry;
+  logic [3:0] excluded;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fresh <= 1'b0;
+    end else begin
+      fresh <= head_more;
+    end
+  end
+
+  // The entry pushed two edges ago is the last one in the queue and has its
+  // header in the window a cycle before its units reach the prefetch lanes.
+  for (genvar k = 0; k < 4; k++) begin : g_fresh
+    assign fresh_entry[k] = fresh & head_valid[k] & ~head_valid[k + 1];
+    assign excluded[k] = delay_two & fresh_entry[k] & ~head_units[k][0];
+  end
+
   // sectors joining the flit
   logic [3:0] join_flit;
   logic [3:1] join_step;
   logic [4:0] joined;
 
   // An open packet with no units left was promised its next sector by the
-  // last flit, which holds even if MAX_FLITS has been lowered since.
+  // last flit, which holds even if MAX_FLITS has been lowered since. The
+  // promised sector was in the window at that flit, so it is never fresh.
   assign join_flit[0] = head_valid[0] & ~remaining[4]
-    & (~packet_open | remaining[0] | (head_same[0] & allow_this));
+    & (~packet_open | remaining[0] | (head_same[0] & allow_this))
+    & (remaining[0] | ~excluded[0]);
 
   for (genvar k = 1; k < 4; k++) begin : g_join
-    assign join_step[k] = head_valid[k] & head_same[k] & ~position[k][4];
+    assign join_step[k] = head_valid[k] & head_same[k] & ~position[k][4] & ~excluded[k];
     assign join_flit[k] = join_flit[k - 1] & join_step[k];
   end
 
@@ -317,8 +343,8 @@ module crp_packer (
   assign last = remaining_next[0] & ~continues;
 
   // issue
-  // A flit whose end depends on a sector still on its way to the head window
-  // waits for it, so a stream offered every cycle packs as a backlogged one.
+  // A flit whose end depends on the sector pushed at the last edge waits for
+  // it when that sector has the flit's port and the budget is unspent.
   logic       imminent;
   logic [4:0] hold_if;
   logic [4:0] go_if;
@@ -327,7 +353,8 @@ module crp_packer (
   logic [3:0] port_ready;
   logic       issue;
 
-  assign imminent = enqueue_next | head_more;
+  assign flit_port = packet_open ? packet_port : head_port[0];
+  assign imminent = head_more & (tail_port == flit_port) & ~delay_one;
 
   always_comb begin
     for (int m = 0; m <= 4; m++) begin
@@ -343,7 +370,6 @@ module crp_packer (
     ? (join_step[2] ? (join_step[3] ? go_if[4] : go_if[3]) : go_if[2])
     : go_if[1];
 
-  assign flit_port = packet_open ? packet_port : head_port[0];
   assign issue = (join_flit[0] ? go_joined : (go_if[0] & ~remaining[0]))
     & port_ready[flit_port];
 
@@ -499,6 +525,37 @@ module crp_packer (
 
   assign hold = imminent & ~candidate_valid
     & (full ? (boundary & allow_next) : (~packet_open | allow_this));
+
+  // delay budget update
+  logic pending;
+  logic fresh_units;
+  logic fresh_wait;
+  logic port_wait;
+
+  assign pending = head_valid[0] | ~remaining[0];
+
+  always_comb begin
+    fresh_units = join_flit[0] & ~remaining[0] & fresh_entry[0] & ~head_units[0][0];
+    for (int k = 1; k < 4; k++) begin
+      fresh_units = fresh_units | (join_flit[k] & fresh_entry[k] & ~head_units[k][0]);
+    end
+  end
+
+  assign fresh_wait = fresh_units & ~units_ready;
+  assign port_wait = pending & ~port_ready[flit_port];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      delay_one <= 1'b0;
+      delay_two <= 1'b0;
+    end else if (issue || !pending) begin
+      delay_one <= 1'b0;
+      delay_two <= 1'b0;
+    end else begin
+      delay_one <= delay_one | hold | fresh_wait | port_wait;
+      delay_two <= delay_two | port_wait | (delay_one & fresh_wait);
+    end
+  end
 
   // invariants
   always @(posedge clk) begin

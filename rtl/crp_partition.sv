@@ -187,7 +187,6 @@ module crp_partition #(
     .rst_n         (datapath_rst_n),
     .scan_en       (scan_en),
     .cfg_max_flits (max_flits),
-    .enqueue_next  (encoded_valid),
     .head_valid    (head_valid),
     .head_same     (head_same),
     .head_units    (head_units),

@@ -61,10 +61,12 @@ module crp_regs (
     end
   end
 
+  // The access repeated in a register-port reset keeps its write but loads
+  // no read data, since the port may still be sampling the last value.
   logic [31:0] read_value;
 
   always_ff @(posedge clk) begin
-    if (access) begin
+    if (access && register_core_rst_n) begin
       read_data <= read_value;
     end
   end
