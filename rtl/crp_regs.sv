@@ -61,12 +61,22 @@ module crp_regs (
     end
   end
 
-  // The access repeated in a register-port reset keeps its write but loads
-  // no read data, since the port may still be sampling the last value.
+  // The accesses repeated in and after a register-port reset, up to the fall
+  // of the request that they repeat, keep its write but load no read data,
+  // since the port may still be sampling the value of the first access.
+  logic repeated;
   logic [31:0] read_value;
 
   always_ff @(posedge clk) begin
-    if (access && register_core_rst_n) begin
+    if (!register_core_rst_n) begin
+      repeated <= 1'b1;
+    end else if (!request_seen) begin
+      repeated <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (access && !repeated) begin
       read_data <= read_value;
     end
   end
