@@ -290,13 +290,15 @@ packet. The core stays in reset for at least 16 cycles after the
 synchronized ``rst_n`` rises. ``ret_link_up`` falls at the second edge after
 ``rst_n`` falls, stays low for at least 16 cycles and rises in the first
 cycle after the core leaves reset. In the four-state reset simulation
-(run ``b01``), counted from the first edge after ``rst_n`` was released,
-``ret_link_up`` rose in cycle 19 and every ``slice<N>_ready`` in cycle 20.
+(run ``b01``), counted from the first edge after ``rst_n`` was released as
+cycle 0, ``ret_link_up`` rose in cycle 19 and every ``slice<N>_ready`` in
+cycle 20.
 
 The return network must follow ``ret_link_up``.
 
-- While it is low, the network sends no credit pulse, discards any partial
-  packet from this block and takes back every credit that it had granted.
+- While it is low, the network sends no credit pulse and takes back every
+  credit that it had granted. Which packets from this block it must discard
+  is given in the interface specification, section Core reset.
 - Every credit pulse that the network launched before ``ret_link_up`` fell
   must stop within 16 cycles. Pulses while it is low, and at the edge at
   which it rises, are ignored.

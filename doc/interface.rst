@@ -17,14 +17,13 @@ Port                  Dir   Width  Description
 ===================== ===== ====== ==================================================
 ``slice<N>_valid``    in    1      A sector is offered.
 ``slice<N>_ready``    out   1      The partition takes a sector at this edge. Register output.
-``slice<N>_header``   in    64     Header. Bits 1:0 give the return port, bits 4:2 must be zero.
+``slice<N>_header``   in    64     Header. Bits 1:0 give the return port, bits 4:2 are ignored.
 ``slice<N>_data``     in    256    Sector data, word ``wi`` in bits ``32i+31:32i``.
 ===================== ===== ====== ==================================================
 
 A sector is transferred at an edge where ``slice<N>_valid`` and
 ``slice<N>_ready`` are both high. ``slice<N>_ready`` does not depend on
 ``slice<N>_valid``. A slice may withdraw ``slice<N>_valid`` at any time.
-Header bits 4:2 are overwritten with the class code whatever their value.
 
 Return ports (M = 0 to 3, north edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -42,7 +41,8 @@ Port                  Dir   Width  Description
 ===================== ===== ====== ==================================================
 
 Every return output is driven from a register, except ``ret_link_up``, which is the AND of two registers so that it falls one edge earlier. ``ret<M>_flit`` bits above
-the last valid slot are zero. A credit pulse is a high level for one cycle
+the last valid slot are zero. While ``ret<M>_valid`` is low the other
+``ret<M>`` outputs are free. A credit pulse is a high level for one cycle
 per buffer, and pulses on consecutive cycles count separately.
 
 Register port (west edge, ``reg_clk``)
@@ -174,12 +174,18 @@ partition starved of credits
 Throughput
 ~~~~~~~~~~
 
-With its return port free, a partition accepts one compressible sector per
-cycle. A delta16 sector takes one flit, so a stream of them needs one
+With the return ports of its sectors free, a partition accepts one
+compressible sector per cycle, whether or not consecutive sectors share a
+port. A delta16 sector takes one flit, so a stream of them needs one
 credit per cycle on its port. A credit forwarded at an edge can be
 returned to the block no earlier than six cycles later, so full rate on one
 port needs at least six downstream flit buffers plus the return network's
 own turnaround. A stream of raw sectors gives five flits per four sectors.
+
+With its return ports blocked, a partition takes ``HEADER_QUEUE_DEPTH``
+sectors offered on consecutive edges, and at least ``HEADER_QUEUE_DEPTH`` - 5
+offered otherwise. ``HEADER_QUEUE_DEPTH`` is the depth of its header queue,
+28 as built.
 
 Lock and credit protocol
 ------------------------
@@ -198,8 +204,8 @@ partition wants the port.
 Event                               Outcome
 =================================== ===================================================
 a free port with one requester      granted at the next edge; ``xb_grant`` rises one edge later at the partition's input register
-a free port with several requesters granted in round-robin order, starting after the port's previous owner
-owner releases a port               the port is free for exactly one cycle, then granted again; the releasing partition can be granted again only after every requester after it in round-robin order
+a free port with several requesters granted in round-robin order, starting after the port's previous owner or, after a core reset, at partition 0
+owner releases a port               the port is free for exactly one cycle and is then granted again, to the releasing partition only after every requester after it in round-robin order, and the next owner's first flit comes five cycles after the releasing owner's last flit at the earliest
 a packet ends on ``MAX_FLITS``      the owner keeps the lock and its credits when no other partition wants the port, and otherwise releases the lock with the packet's last flit
 an owned lock whose port is not     released at once, without a flit, when another partition wants the port
 the current port
@@ -227,9 +233,8 @@ Event                                    Outcome
 ``ret<M>_credit`` pulse, link up         counter increments one edge after the input register samples it
 ``ret<M>_credit`` pulse, link down       ignored
 counter at 63 and a credit arrives       counter stays at 63, ``CREDIT_OVERFLOW`` bit M is set
-port owned, fewer than four unused       one credit is forwarded to the owner at each edge,
-forwarded credits, a credit available    from the counter or, with the counter at zero, from a pulse registered in the same cycle
-pulse and forward at the same edge       the pulse is used by the forward and the counter does not change
+port owned and a credit available        one credit is forwarded to the owner at each edge while fewer than four forwarded credits are unused, the first at the edge after the grant, from the counter or, with the counter at zero, from a pulse registered in the same cycle
+pulse and forward at the same edge       the pulse is used by the forward, the counter does not change and no overflow bit is set
 owner's flit captured                    one forwarded credit counts as used
 owner releases the port                  no credit is forwarded at that edge, and the unused forwarded credits before it, less one when a flit is captured at the same edge, are added back to the counter
 ======================================== ==================================================
@@ -256,9 +261,9 @@ Core reset
 that the core stays in reset for at least 16 cycles after the synchronized
 reset ends. Every partition and the top's core logic leave reset at the
 same edge. A core reset clears every sector held in the block, abandons
-any open packet, clears the credit counters, the locks and the counters of
-the status registers, and returns the configuration registers to their
-reset values.
+any open packet, clears the credit counters and their overflow bits, the
+locks and the counters of the status registers, and returns the
+configuration registers to their reset values.
 
 ``ret_link_up`` is low from the second edge after ``rst_n`` falls until
 the first cycle after the core leaves reset, and so low for at least 16
@@ -267,8 +272,10 @@ cycle. While it is low the return
 network must send no credit pulse, must discard any partial packet from
 this block and takes back every credit that it had granted. It must stop
 every credit pulse that it launched before ``ret_link_up`` fell within 16
-cycles. Credit pulses seen while ``ret_link_up`` is low are ignored, and so
-is a pulse sampled at the edge at which it rises.
+cycles. Flits can still be sent in the first four cycles with
+``ret_link_up`` low, and the network may keep or discard the whole packets
+among them. Credit pulses seen while ``ret_link_up`` is low are ignored, and
+so is a pulse sampled at the edge at which it rises.
 
 ``slice<N>_ready`` falls at the first edge that samples the partition's
 reset and is low while the partition is in reset and in the first cycle
@@ -293,7 +300,8 @@ no request. At its first edge in reset it lowers ``reg_ack`` and
 ``reg_rdata`` and withdraws the request that it holds. A request can
 therefore still be taken at the first two ``reg_clk`` edges after
 ``reg_rst_n`` falls. The first request made after ``reg_rst_n`` rises is
-taken.
+taken, and a request held high through a register-port reset is taken again
+after it.
 
 The port withdraws a request at the ``reg_clk`` edge at which ``reg_ack``
 rises, or at its first edge in reset if that comes first. The core sees a
@@ -335,7 +343,7 @@ Register            Address Bits  Reset      Description
 ``ID``              0x00    31:0  0x43525001 Identification, RO.
 ``CONTROL``         0x01    7:0   0xFF       Partition enable ``cfg_enable``, bit N for slice N, RW.
 ``CLASS_ENABLE``    0x02    3:0   0xF        Enables of zero, constant, delta8 and delta16, RW, common to all partitions.
-``MAX_FLITS``       0x03    3:0   10         Packet flit limit, RW. A write of zero stores one.
+``MAX_FLITS``       0x03    3:0   10         Packet flit limit, RW. A write whose bits 3:0 are zero stores one.
 ``STATUS``          0x04    7:0   0xFF       Partition N holds no sector, RO.
 \                           11:8  0          Return port M has an owner, RO.
 ``CREDIT_OVERFLOW`` 0x05    3:0   0          Credit counter of port M saturated, W1C.
@@ -387,7 +395,7 @@ Port                  Dir   Width  Description
 ``cfg_enable``        in    1      Partition enable.
 ``cfg_class_enable``  in    4      ``CLASS_ENABLE``.
 ``cfg_max_flits``     in    4      ``MAX_FLITS``, 1 to 15.
-``stat_sector``       out   1      One sector accepted, one-cycle pulse.
+``stat_sector``       out   1      One sector accepted, high in the cycle after each transfer.
 ``stat_idle``         out   1      The partition holds no sector.
 ``scan_en``           in    1      Scan shift enable, also the clock gates' test enable.
 ``scan_mode``         in    1      Scan mode.

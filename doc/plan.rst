@@ -84,9 +84,9 @@ entries at the head through a plain AND-OR read and pops zero to four of them
 per cycle. The queue keeps its entries in four lanes, entry ``e`` in lane
 ``e mod 4``, so the depth is a multiple of four.
 
-``slice_ready`` falls while the free entries no longer cover the sectors that
-can still arrive: one in each of E0 to E3 and those that transfer before the
-lowered ``slice_ready`` reaches the slice.
+``slice_ready`` is high in a cycle only when at least six entries were free
+in the cycle before, whether or not E0 to E3 hold a sector. The six cover a
+sector in each of E0 to E3 and a transfer at each of the next two edges.
 
 ``HEADER_QUEUE_DEPTH`` moves the partition's size most. It may be 16 to 30
 and is chosen at trial synthesis. Each step of four entries is 260 scan flops
@@ -110,8 +110,8 @@ The packer keeps a lock state and a credit count for each return port.
 ========= ====================================================================================
 State     Meaning and exit
 ========= ====================================================================================
-FREE      No request. Goes to WANT, raising ``xb_req``, when the port is the current port
-          (head sector or open packet) or the next sector's port.
+FREE      No request. Goes to WANT at the next edge, raising ``xb_req``, when the port is the
+          current port (head sector or open packet) or the next sector's port.
 WANT      Goes to OWN at the edge after ``xb_grant`` is seen high. A request is never
           withdrawn before its grant, since a grant may be in flight.
 OWN       Counts ``xb_credit`` pulses, at most four, less one per flit. Releases with the last
