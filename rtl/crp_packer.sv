@@ -534,12 +534,10 @@ module crp_packer (
 
   assign pending = head_valid[0] | ~remaining[0];
 
-  always_comb begin
-    fresh_units = join_flit[0] & ~remaining[0] & fresh_entry[0] & ~head_units[0][0];
-    for (int k = 1; k < 4; k++) begin
-      fresh_units = fresh_units | (join_flit[k] & fresh_entry[k] & ~head_units[k][0]);
-    end
-  end
+  assign fresh_units = (join_flit[0] & ~remaining[0] & fresh_entry[0] & ~head_units[0][0])
+    | (join_flit[1] & fresh_entry[1] & ~head_units[1][0])
+    | (join_flit[2] & fresh_entry[2] & ~head_units[2][0])
+    | (join_flit[3] & fresh_entry[3] & ~head_units[3][0]);
 
   assign fresh_wait = fresh_units & ~units_ready;
   assign port_wait = pending & ~port_ready[flit_port];
