@@ -50,7 +50,9 @@ test: check-rtl-freeze
 	failed=0; for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants --out build/test/$$level -j $(THREADS) \
 	    || failed=1; \
-	done; test $$failed -eq 0
+	done; \
+	$(MAKE) read-data-hold || failed=1; \
+	test $$failed -eq 0
 
 # flow through placement of the partition, with the early constraint checks
 ci-flow: kit cell-list-selftest place-crp_partition check-floorplan-crp_partition build/crp_top/synth.v

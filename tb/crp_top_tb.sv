@@ -50,6 +50,13 @@ module crp_top_tb;
   localparam int MIXED_MF3 = 7;
   localparam int RAW_MF3 = 8;
 
+  localparam int LOCK_HELD = 0;
+  localparam int LOCK_FREE = 1;
+  localparam int LOCK_OTHER = 2;
+  localparam int NO_SECTOR = 5;
+  localparam int PAIR_LANES = 2;
+  localparam int CREDIT_WAIT = 20;
+
   typedef struct packed {
     logic [63:0] header;
     logic [255:0] data;
@@ -68,6 +75,15 @@ module crp_top_tb;
     int last_cycle;
   } packet_t;
 
+  typedef struct packed {
+    int state;
+    int first_class;
+    int second_class;
+    int gap;
+    int other_port;
+    int latency;
+  } pair_t;
+
   // clocks and resets
   logic clk = 1'b0;
   logic reg_clk = 1'b0;
@@ -76,6 +92,7 @@ module crp_top_tb;
   real period_ns;
   real clk_high_ns;
   real clk_low_ns;
+  realtime clk_rise_ns;
   int cycle;
 
   // dut ports
@@ -251,6 +268,8 @@ module crp_top_tb;
   int rate_window_cycles;
   int rate_window_sectors [SLICES];
   int sector_latency [SLICES];
+  int source_start [SLICES];
+  int gap_script [SLICES][$];
 
   // expected sectors, one queue per slice and port, and every slice's arrivals
   sector_t expected [SLICES * PORTS][$];
@@ -306,8 +325,15 @@ module crp_top_tb;
   bit net_force [PORTS];
   bit credit_probe [PORTS];
   int credit_probe_cycle [PORTS];
+  int net_force_at [PORTS];
+  int net_extra [PORTS];
+  int credit_latency_last [PORTS];
   int credit_latency_max;
   int credit_latency_samples;
+
+  // sector pairs to run and their first-flit latencies
+  pair_t pair_jobs [$];
+  pair_t pair_results [$];
 
   // register port monitor
   bit reg_req_at_edge;
@@ -554,6 +580,7 @@ module crp_top_tb;
 
   always @(posedge clk) begin
     cycle = cycle + 1;
+    clk_rise_ns = $realtime;
   end
 
   // the return network and the slices, sampled and driven mid-cycle
@@ -710,6 +737,7 @@ module crp_top_tb;
     if (credit_probe[m]) begin
       credit_probe[m] = 1'b0;
       credit_latency_samples++;
+      credit_latency_last[m] = cycle - credit_probe_cycle[m];
       if (cycle - credit_probe_cycle[m] > credit_latency_max) credit_latency_max = cycle - credit_probe_cycle[m];
       $display("credit latency port %0d: %0d cycles", m, cycle - credit_probe_cycle[m]);
     end
@@ -842,11 +870,15 @@ module crp_top_tb;
           void'(net_release[m].pop_front());
           net_to_send[m]++;
         end
-        if (net_force[m]) begin
+        if (net_force[m] || net_force_at[m] == cycle + 1) begin
           net_force[m] = 1'b0;
+          net_force_at[m] = -1;
           pulse = 1'b1;
           credit_probe[m] = 1'b1;
           credit_probe_cycle[m] = cycle + 1;
+        end else if (net_extra[m] > 0) begin
+          net_extra[m]--;
+          pulse = 1'b1;
         end else if (net_to_send[m] > 0 && !net_hold[m] && cycle - net_last_pulse[m] >= net_pace[m]) begin
           net_to_send[m]--;
           pulse = 1'b1;
@@ -953,6 +985,7 @@ module crp_top_tb;
     sector_count[n] = sector_count[n] + 32'd1;
     sector_total[n]++;
     if (rate_window) rate_window_sectors[n]++;
+    if (gap_script[n].size() > 0) source_start[n] = cycle + gap_script[n].pop_front();
   endtask
 
   task automatic drive_slices();
@@ -962,7 +995,8 @@ module crp_top_tb;
       if (transfer_pending[n]) accept(n);
       transfer_pending[n] = 1'b0;
       if (source_mode[n] != SOURCE_IDLE && !have_offer[n] && source_remaining[n] != 0) make_offer(n);
-      valid = source_mode[n] != SOURCE_IDLE && have_offer[n] && $urandom_range(99) < source_valid_pct[n];
+      valid = source_mode[n] != SOURCE_IDLE && have_offer[n] && $urandom_range(99) < source_valid_pct[n]
+        && cycle + 1 >= source_start[n];
       slice_valid[n] = valid;
       slice_header[n] = offer_header[n];
       slice_data[n] = offer_data[n];
@@ -1126,6 +1160,8 @@ module crp_top_tb;
     source_class[n] = class_code;
     source_index[n] = mode == SOURCE_RANDOM_FILE ? n * 61 : 0;
     source_stride[n] = 1;
+    source_start[n] = 0;
+    gap_script[n].delete();
     have_offer[n] = 1'b0;
   endtask
 
@@ -1433,6 +1469,342 @@ module crp_top_tb;
     else $display("sector latency slice %0d port %0d, %s: %0d cycles", n, port, what, sector_latency[n]);
   endtask
 
+  function automatic string class_name(int code);
+    case (code)
+      0: return "zero";
+      1: return "constant";
+      2: return "delta8";
+      3: return "delta16";
+      4: return "raw";
+      default: return "no";
+    endcase
+  endfunction
+
+  function automatic string lock_name(int state);
+    case (state)
+      LOCK_HELD: return "held";
+      LOCK_FREE: return "free";
+      default: return "held by another idle partition";
+    endcase
+  endfunction
+
+  function automatic string pair_text(pair_t pair);
+    if (pair.second_class == NO_SECTOR) return "alone";
+    if (pair.other_port != 0) return $sformatf("with a %s sector to another port %0d cycles later", class_name(pair.second_class), pair.gap);
+    return $sformatf("with a %s sector to its port %0d cycles later", class_name(pair.second_class), pair.gap);
+  endfunction
+
+  function automatic bit slice_busy(int n);
+    for (int m = 0; m < PORTS; m++) begin
+      if (expected[n * PORTS + m].size() > 0) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Sends one sector, or two with the second taken exactly gap edges after
+  // the first, waits until both have left and returns the first one's
+  // latency to its first flit.
+  task automatic send_pair(int n, int first_port, int first_class, int second_port, int second_class, int gap,
+                           bit measure, output int latency);
+    int first;
+    int count;
+    int waited;
+    count = second_class == NO_SECTOR ? 1 : 2;
+    first = arrival_cycle[n].size();
+    class_script[n].delete();
+    port_script[n].delete();
+    class_script[n].push_back(first_class);
+    port_script[n].push_back(first_port);
+    if (count == 2) begin
+      class_script[n].push_back(second_class);
+      port_script[n].push_back(second_port);
+    end
+    sector_latency[n] = -1;
+    measure_request[n] = measure;
+    start_source(n, SOURCE_GENERATED, count, first_port, 100, first_class, PORT_SCRIPT);
+    if (count == 2) gap_script[n].push_back(gap);
+    source_start[n] = cycle + 2;
+    waited = 0;
+    while ((arrival_cycle[n].size() < first + count || slice_busy(n)) && waited < 100) begin
+      cycles(1);
+      waited++;
+    end
+    latency = sector_latency[n];
+    if (arrival_cycle[n].size() < first + count || slice_busy(n) || (measure && latency < 0)) begin
+      fail($sformatf("slice %0d: a %s sector to port %0d and a %s sector %0d cycles later are not sent within 100 cycles",
+                     n, class_name(first_class), first_port, class_name(second_class), gap));
+    end else if (count == 2 && arrival_cycle[n][first + 1] - arrival_cycle[n][first] != gap) begin
+      fail($sformatf("slice %0d took its second sector %0d cycles after the first, not %0d",
+                     n, arrival_cycle[n][first + 1] - arrival_cycle[n][first], gap));
+    end
+  endtask
+
+  // every first class alone, then with every second class, gap and port
+  function automatic void add_pair_jobs(int state, int first_gap, int last_gap);
+    for (int first_class = 0; first_class < 5; first_class++) begin
+      pair_jobs.push_back('{state: state, first_class: first_class, second_class: NO_SECTOR, gap: 0, other_port: 0,
+                            latency: -1});
+      for (int second_class = 0; second_class < 5; second_class++) begin
+        for (int gap = first_gap; gap <= last_gap; gap++) begin
+          for (int other_port = 0; other_port < 2; other_port++) begin
+            pair_jobs.push_back('{state: state, first_class: first_class, second_class: second_class, gap: gap,
+                                  other_port: other_port, latency: -1});
+          end
+        end
+      end
+    end
+  endfunction
+
+  // every buffer of the two ports back in the block
+  task automatic wait_buffers(int port);
+    int waited;
+    waited = 0;
+    while ((net_held[port] < net_depth[port] || net_held[port + 1] < net_depth[port + 1]) && waited < 40) begin
+      cycles(1);
+      waited++;
+    end
+    if (waited >= 40) fail($sformatf("the network does not return its buffers on ports %0d and %0d", port, port + 1));
+  endtask
+
+  // Lane L sends from slice L on ports 2L and 2L + 1. Slice L + 4 is the
+  // other partition, which takes both locks before each pair in LOCK_OTHER.
+  task automatic pair_in_lane(int lane, pair_t job, output int latency);
+    int ignored;
+    int port;
+    port = 2 * lane;
+    if (job.state == LOCK_OTHER) begin
+      send_pair(lane + 4, port, 3, port + 1, 3, 1, 1'b0, ignored);
+      cycles(4);
+    end
+    wait_buffers(port);
+    send_pair(lane, port, job.first_class, port + job.other_port, job.second_class, job.gap, 1'b1, latency);
+    cycles(4);
+  endtask
+
+  task automatic sweep_pairs(int state);
+    pair_t job [PAIR_LANES];
+    int latency [PAIR_LANES];
+    int ignored [PAIR_LANES];
+    pair_jobs.delete();
+    add_pair_jobs(state, 1, 9);
+
+    // each lane's slice takes both of its ports
+    if (state == LOCK_HELD) begin
+      fork
+        send_pair(0, 0, 3, 1, 3, 1, 1'b0, ignored[0]);
+        send_pair(1, 2, 3, 3, 3, 1, 1'b0, ignored[1]);
+      join
+      cycles(4);
+    end
+
+    for (int k = 0; k < pair_jobs.size(); k += PAIR_LANES) begin
+      if (state == LOCK_FREE) begin
+        core_reset(2);
+        cycles(12);
+      end
+      job[0] = pair_jobs[k];
+      job[1] = pair_jobs[k + 1 < pair_jobs.size() ? k + 1 : k];
+      latency[0] = -1;
+      latency[1] = -1;
+      fork
+        pair_in_lane(0, job[0], latency[0]);
+        if (k + 1 < pair_jobs.size()) pair_in_lane(1, job[1], latency[1]);
+      join
+      job[0].latency = latency[0];
+      job[1].latency = latency[1];
+      pair_results.push_back(job[0]);
+      if (k + 1 < pair_jobs.size()) pair_results.push_back(job[1]);
+    end
+  endtask
+
+  function automatic int pair_alone(int state, int first_class);
+    foreach (pair_results[k]) begin
+      if (pair_results[k].state == state && pair_results[k].first_class == first_class
+          && pair_results[k].second_class == NO_SECTOR) begin
+        return pair_results[k].latency;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic report_pairs();
+    int worst [3][5];
+    string text [3][5];
+    pair_t pair;
+    for (int state = 0; state < 3; state++) begin
+      for (int first_class = 0; first_class < 5; first_class++) worst[state][first_class] = -1;
+    end
+    foreach (pair_results[k]) begin
+      pair = pair_results[k];
+      if (pair.second_class != NO_SECTOR && pair.latency > worst[pair.state][pair.first_class]) begin
+        worst[pair.state][pair.first_class] = pair.latency;
+        text[pair.state][pair.first_class] = pair_text(pair);
+      end
+    end
+    for (int state = 0; state < 3; state++) begin
+      for (int first_class = 0; first_class < 5; first_class++) begin
+        $display("sector pairs, lock %s, %s sector first: %0d cycles alone, at most %0d in a pair (%s)", lock_name(state),
+                 class_name(first_class), pair_alone(state, first_class), worst[state][first_class], text[state][first_class]);
+      end
+    end
+  endtask
+
+  // case a: the next sector goes to another owned port 2 or 3 cycles later
+  task automatic check_another_port();
+    int alone;
+    pair_t pair;
+    foreach (pair_results[k]) begin
+      pair = pair_results[k];
+      if (pair.state != LOCK_HELD || pair.second_class == NO_SECTOR || pair.other_port == 0 || pair.gap < 2 || pair.gap > 3) continue;
+      alone = pair_alone(LOCK_HELD, pair.first_class);
+      $display("case a, lock held: first flit of a %s sector at t+%0d %s, t+%0d alone", class_name(pair.first_class),
+               pair.latency, pair_text(pair), alone);
+      if (pair.latency != alone || alone > (pair.first_class == 0 ? 7 : 8)) begin
+        fail($sformatf("case a, lock held: first flit of a %s sector at t+%0d %s, expected t+%0d as alone, at most t+%0d",
+                       class_name(pair.first_class), pair.latency, pair_text(pair), alone, pair.first_class == 0 ? 7 : 8));
+      end
+    end
+  endtask
+
+  // case b: the next sector goes to the same port 1 to 6 cycles later
+  task automatic check_same_port();
+    int bound;
+    pair_t pair;
+    foreach (pair_results[k]) begin
+      pair = pair_results[k];
+      if (pair.state != LOCK_HELD || pair.second_class == NO_SECTOR || pair.other_port != 0 || pair.gap > 6) continue;
+      bound = pair.first_class == 0 ? 9 : 10;
+      $display("case b, lock held: first flit of a %s sector at t+%0d %s", class_name(pair.first_class), pair.latency,
+               pair_text(pair));
+      if (pair.latency > bound) begin
+        fail($sformatf("case b, lock held: first flit of a %s sector at t+%0d %s, after t+%0d",
+                       class_name(pair.first_class), pair.latency, pair_text(pair), bound));
+      end
+    end
+  endtask
+
+  // case c: another idle partition holds the lock and the next sector comes 7 to 9 cycles later
+  task automatic check_idle_owner();
+    pair_t pair;
+    foreach (pair_results[k]) begin
+      pair = pair_results[k];
+      if (pair.state != LOCK_OTHER || pair.second_class == NO_SECTOR || pair.gap < 7) continue;
+      $display("case c, lock held by another idle partition: first flit of a %s sector at t+%0d %s",
+               class_name(pair.first_class), pair.latency, pair_text(pair));
+      if (pair.latency > 14) begin
+        fail($sformatf("case c, lock held by another idle partition: first flit of a %s sector at t+%0d %s, after t+14",
+                       class_name(pair.first_class), pair.latency, pair_text(pair)));
+      end
+    end
+  endtask
+
+  // Every pair keeps the bound of its lock state: with the lock held 8 cycles
+  // alone and 10 in a pair, one less for a zero sector, 10 from a free port
+  // and 14 from a port that another idle partition holds.
+  task automatic check_pair_bounds();
+    int bound;
+    pair_t pair;
+    foreach (pair_results[k]) begin
+      pair = pair_results[k];
+      case (pair.state)
+        LOCK_HELD: bound = (pair.second_class == NO_SECTOR ? 8 : 10) - (pair.first_class == 0 ? 1 : 0);
+        LOCK_FREE: bound = 10;
+        default: bound = 14;
+      endcase
+      if (pair.latency < 0 || pair.latency > bound) begin
+        fail($sformatf("sector pairs, lock %s: first flit of a %s sector %0d cycles after its transfer %s, above the bound of %0d",
+                       lock_name(pair.state), class_name(pair.first_class), pair.latency, pair_text(pair), bound));
+      end
+    end
+  endtask
+
+  // case d: slice 0 has a sector waiting on port 0 without a credit, and its
+  // next sector goes to port 0 or to port 1 lead cycles before the credit
+  task automatic credit_pair(int waiting_class, int next_class, int next_port, int lead, output int latency);
+    int first;
+    int samples;
+    int waited;
+    latency = -1;
+    if (net_held[0] != 0) fail($sformatf("port 0 holds %0d credits before a credit probe", net_held[0]));
+    first = arrival_cycle[0].size();
+    class_script[0].delete();
+    port_script[0].delete();
+    class_script[0].push_back(waiting_class);
+    class_script[0].push_back(next_class);
+    port_script[0].push_back(0);
+    port_script[0].push_back(next_port);
+    start_source(0, SOURCE_GENERATED, 2, 0, 100, waiting_class, PORT_SCRIPT);
+    gap_script[0].push_back(CREDIT_WAIT);
+    source_start[0] = cycle + 2;
+    waited = 0;
+    while (arrival_cycle[0].size() <= first && waited < 20) begin
+      cycles(1);
+      waited++;
+    end
+    if (arrival_cycle[0].size() <= first) begin
+      fail("slice 0 does not take the sector that is to wait for a credit");
+      return;
+    end
+    net_force_at[0] = arrival_cycle[0][first] + CREDIT_WAIT + lead;
+    samples = credit_latency_samples;
+    waited = 0;
+    while (credit_latency_samples == samples && waited < CREDIT_WAIT + 40) begin
+      cycles(1);
+      waited++;
+    end
+    if (credit_latency_samples == samples) begin
+      fail("no flit uses the credit pulse on port 0");
+      return;
+    end
+    latency = credit_latency_last[0];
+    if (arrival_cycle[0].size() < first + 2 || arrival_cycle[0][first + 1] != arrival_cycle[0][first] + CREDIT_WAIT) begin
+      fail($sformatf("slice 0 did not take its next sector %0d cycles before the credit pulse", lead));
+    end
+
+    // one credit at a time until port 0 is idle again
+    waited = 0;
+    while ((slice_busy(0) || packet_open[0]) && waited < 200) begin
+      if (net_held[0] == 0 && net_extra[0] == 0 && (expected[0].size() > 0 || packet_open[0])) net_extra[0] = 1;
+      cycles(1);
+      waited++;
+    end
+    if (slice_busy(0) || packet_open[0]) fail("slice 0's sectors are not sent after the credit probe");
+    cycles(4);
+  endtask
+
+  task automatic credit_pairs();
+    pair_t probe;
+    int latency;
+    int ignored;
+    for (int n = 0; n < SLICES; n++) stop_source(n);
+    for (int m = 0; m < PORTS; m++) net_hold[m] = m == 0;
+    core_reset(20);
+    cycles(12);
+    send_pair(0, 1, 3, 1, NO_SECTOR, 0, 1'b0, ignored);
+    cycles(4);
+
+    // the gap stands for the lead and other_port for port 1
+    pair_jobs.delete();
+    add_pair_jobs(LOCK_HELD, 1, 2);
+    foreach (pair_jobs[k]) begin
+      probe = pair_jobs[k];
+      if (probe.second_class == NO_SECTOR) continue;
+      credit_pair(probe.first_class, probe.second_class, probe.other_port, probe.gap, latency);
+      $display("case d, credit pulse at c: flit of a %s sector waiting on port 0 at c+%0d with a %s sector to port %0d at c-%0d",
+               class_name(probe.first_class), latency, class_name(probe.second_class), probe.other_port, probe.gap);
+      if (latency > 4) begin
+        fail($sformatf("case d, credit pulse at c: flit of a %s sector waiting on port 0 at c+%0d with a %s sector to port %0d at c-%0d, after c+4",
+                       class_name(probe.first_class), latency, class_name(probe.second_class), probe.other_port, probe.gap));
+      end
+    end
+
+    // The probes' pulses stood for buffers that the network did not have, so
+    // it announces only its own buffers once port 0 has drained.
+    cycles(8);
+    net_to_send[0] = net_depth[0] - net_held[0] - net_release[0].size();
+    net_hold[0] = 1'b0;
+  endtask
+
   task automatic run_latency();
     int n;
     int worst;
@@ -1451,9 +1823,19 @@ module crp_top_tb;
     for (int k = 0; k < PORTS; k++) measure_one(k, k, 3, "lock not held");
     for (int k = 0; k < PORTS; k++) measure_one(k, k, 4, "lock held");
     for (int k = 0; k < PORTS; k++) measure_one(k + PORTS, k, 2, "lock held by an idle partition");
+
+    // sector pairs in every lock state, the second sector 1 to 9 cycles after the first
+    sweep_pairs(LOCK_HELD);
+    sweep_pairs(LOCK_OTHER);
+    sweep_pairs(LOCK_FREE);
+    report_pairs();
     worst = measured_worst;
     figure("sector_latency_cycles", worst);
+    check_another_port();
+    check_same_port();
+    check_idle_owner();
     if (worst > 14) fail($sformatf("sector latency %0d cycles, above the target of 14", worst));
+    check_pair_bounds();
 
     // short bursts of small sectors, each sector within the target
     measured_worst = 0;
@@ -1489,6 +1871,7 @@ module crp_top_tb;
       end
     end
     if (credit_latency_samples != 3 * PORTS) fail($sformatf("%0d of %0d credit pulses used", credit_latency_samples, 3 * PORTS));
+    credit_pairs();
     figure("credit_latency_cycles", credit_latency_max);
     if (credit_latency_max > 5) fail($sformatf("credit latency %0d cycles, above the target of 5", credit_latency_max));
     drain();
@@ -2134,7 +2517,77 @@ module crp_top_tb;
     cycles(100);
     write_class_enable(4'hF);
     drain();
+    reads_cut_by_resets(192);
     check_counters("after the register-port resets");
+  endtask
+
+  // Slice 7 streams zero sectors to port 3, so SECTOR_COUNT 7 changes at
+  // every edge. Each reg_rst_n falls during a read of it, between the core's
+  // acknowledge, within three clk edges after the reg_clk edge that takes the
+  // request, and the third reg_clk edge, where reg_ack would rise. The fall
+  // steps through that window, and the pause after each reset changes, so
+  // that the falls meet clk at every phase.
+  task automatic reads_cut_by_resets(int resets);
+    logic [31:0] rdata;
+    logic [31:0] count_before;
+    bit acknowledged;
+    int in_flight;
+    int returned;
+    int sectors_before;
+    int cycles_before;
+    bit phase_seen [10];
+    int phases;
+    start_source(7, SOURCE_GENERATED, -1, 3, 100, 0);
+    cycles(20);
+    sectors_before = sector_total[7];
+    cycles_before = cycle;
+    in_flight = 0;
+    returned = 0;
+    foreach (phase_seen[k]) phase_seen[k] = 1'b0;
+    for (int k = 0; k < resets; k++) begin
+      @(negedge reg_clk);
+      reg_write = 1'b0;
+      reg_addr = ADDR_SECTOR_COUNT + 8'd7;
+      reg_current_write = 1'b0;
+      reg_req = 1'b1;
+      count_before = sector_count[7];
+      #(6.0 + 0.7 * (k % 16));
+      if (reg_req && !reg_ack) in_flight++;
+      phase_seen[$rtoi(($realtime - clk_rise_ns) / period_ns * 10.0) % 10] = 1'b1;
+      reg_rst_n = 1'b0;
+
+      // a read that the port still completes returns a value of the counter
+      acknowledged = 1'b0;
+      repeat (3) begin
+        @(negedge reg_clk);
+        if (reg_ack && !acknowledged) begin
+          acknowledged = 1'b1;
+          rdata = reg_rdata;
+        end
+        reg_req = 1'b0;
+      end
+      if (acknowledged) begin
+        returned++;
+        if (rdata < count_before - 32'd1 || rdata > sector_count[7]) begin
+          fail($sformatf("read of SECTOR_COUNT 7 cut by reg_rst_n returns %h, outside %h to %h", rdata, count_before - 32'd1,
+                         sector_count[7]));
+        end
+      end
+      @(negedge reg_clk);
+      #0.4;
+      reg_rst_n = 1'b1;
+      repeat (4 + k % 3) @(negedge reg_clk);
+    end
+    stop_source(7);
+    phases = 0;
+    foreach (phase_seen[k]) phases += phase_seen[k];
+    $display("register-port resets: %0d of %0d fell while a read of SECTOR_COUNT 7 waited for reg_ack, %0d of these reads returned data",
+             in_flight, resets, returned);
+    $display("register-port resets: the falls met %0d of 10 tenths of the clk period, slice 7 took %0d sectors in %0d cycles",
+             phases, sector_total[7] - sectors_before, cycle - cycles_before);
+    if (in_flight != resets) fail($sformatf("only %0d of %0d register-port resets fell while a read waited for reg_ack", in_flight, resets));
+    if (phases < 10) fail($sformatf("register-port resets met only %0d of 10 tenths of the clk period", phases));
+    drain();
   endtask
 
   task automatic run_disable();
@@ -2358,6 +2811,7 @@ module crp_top_tb;
       sector_count[n] = 32'd0;
       rate_window_sectors[n] = 0;
       sector_latency[n] = -1;
+      source_start[n] = 0;
     end
     ret_credit = 4'd0;
     reg_req = 1'b0;
@@ -2426,6 +2880,9 @@ module crp_top_tb;
       net_force[m] = 1'b0;
       credit_probe[m] = 1'b0;
       credit_probe_cycle[m] = 0;
+      net_force_at[m] = -1;
+      net_extra[m] = 0;
+      credit_latency_last[m] = -1;
     end
     reg_req_at_edge = 1'b0;
     reg_rst_at_edge = 1'b0;

@@ -84,3 +84,28 @@ credit-equivalence-selftest:
 	    CREDIT_EQUIVALENCE_DIR=build/checks/credit_equivalence_selftest > /dev/null 2>&1; then \
 	  echo "check-credit-equivalence passed a faulty counter"; exit 1; fi
 	grep -q "unproven" build/checks/credit_equivalence_selftest/equivalence.log
+
+# read data hold across register-port resets
+# The bench's register-port reset run, with tb/crp_read_hold_check.sv bound
+# into crp_top to watch the read data crossing from inside. The checker stays
+# out of the bench's own files, which also run on netlists and reach no
+# further than the ports. The long initial process of the bench compiles at
+# -O0 in a fraction of the time that -O1 takes.
+READ_HOLD_DIR ?= build/checks/read_hold
+.PHONY: read-data-hold
+
+read-data-hold: tb/crp_top_tb.sv tb/crp_read_hold_check.sv tb/models/fakeregfile_128x64.sv
+	test -n "$(wildcard $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_*.v)" || { echo "kit cell models missing in $(CELL_MODELS)"; exit 1; }
+	rm -rf $(READ_HOLD_DIR)
+	mkdir -p $(READ_HOLD_DIR)
+	verilator --cc --exe --main --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-ZERODLY \
+	  --top-module crp_top_tb --Mdir $(READ_HOLD_DIR)/obj -o bench --output-groups 4 --output-split-cfuncs 1000 \
+	  tb/models/fakeregfile_128x64.sv $(wildcard $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_*.v) $(reset_x_design) \
+	  tb/crp_top_tb.sv tb/crp_read_hold_check.sv > $(READ_HOLD_DIR)/compile.log 2>&1 \
+	  || { grep -i error $(READ_HOLD_DIR)/compile.log | head -n 20; exit 1; }
+	$(MAKE) -s -C $(READ_HOLD_DIR)/obj -f Vcrp_top_tb.mk -j $(THREADS) OPT_FAST=-O0 OPT_GLOBAL=-O1 >> $(READ_HOLD_DIR)/compile.log 2>&1 \
+	  || { grep -i error $(READ_HOLD_DIR)/compile.log | head -n 20; exit 1; }
+	timeout 300 $(READ_HOLD_DIR)/obj/bench +test=reset_reg +period_ns=0.909 > $(READ_HOLD_DIR)/sim.log 2>&1 || true
+	grep -E "^BENCH|^register-port resets|^read data hold|^READ-HOLD" $(READ_HOLD_DIR)/sim.log | tail -n 14
+	grep -q "^BENCH PASS" $(READ_HOLD_DIR)/sim.log
+	grep -q "^READ-HOLD PASS" $(READ_HOLD_DIR)/sim.log
