@@ -171,9 +171,11 @@ reset        ``reg_rst_n``                        none    ``u_reset_ctrl.u_regis
 The register port loads the address, write flag and write data only when it
 takes a request, and keeps them until it sees the acknowledge, so they are
 stable whenever the synchronized request can start an access. The core loads
-``read_data`` at the access and keeps it until the next one, which cannot
-start before the synchronized request has fallen, and ``reg_rdata`` is loaded
-only while the synchronized acknowledge is high. Every synchronizer has two
+``read_data`` at the access that a request starts and keeps it until the
+access of the next request, which the port cannot make before its
+synchronized acknowledge has fallen. The accesses that a register-port reset
+repeats load no read data up to the fall of their request. ``reg_rdata`` is
+loaded only while the synchronized acknowledge is high. Every synchronizer has two
 stages, and its first stage drives only the second.
 
 The reset entries hold in functional mode. In shift mode ``scan_mode``

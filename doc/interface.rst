@@ -130,22 +130,25 @@ slot 0 upwards and a sector may continue from one flit into the next.
 Every flit of a packet has four valid slots except its last flit.
 
 Each partition processes its sectors strictly in arrival order. A new
-sector joins the open packet when it has the same port, it has reached
-the partition's staging stage (E4) by the time the flit that it would start
-in is built, and that flit's number within the packet is at most
-``MAX_FLITS``. Otherwise the packet ends with the flit that completes the
-previous sector. Because ``xb_last`` is decided when a flit is built, the
-packer holds a flit for at most two cycles while the next sector of the same
-port is one or two stages short of the header queue. A stream offered every
-cycle therefore packs as if the whole stream were queued, and sparse traffic
-can wait up to two cycles longer. A sector transferred at edge ``t`` can
-join every flit launched at ``t + 7`` or later, so a packet never ends
-while the next sector of its port has been in the partition for seven
-cycles. A sector that
-has started always completes in its packet, so a packet can exceed
-``MAX_FLITS`` flits only by the flits that finish its last sector. Four raw
-sectors fill exactly five flits, and the default ``MAX_FLITS`` of 10 holds
-eight raw sectors.
+sector can join the open packet only when it has the packet's port and the
+flit that it would start in is at most flit ``MAX_FLITS`` of the packet. A
+sector transferred at edge ``t`` can join every such flit that the partition
+launches at ``t + 7`` or later, one edge before ``ret<M>_valid``, so a packet
+never ends while the next sector of its port has been in the partition for
+seven cycles. A sector transferred one to six
+cycles after the sector before it, on the same port, may or may not join
+that sector's packet. A packet that the next sector does not join ends with
+the flit that completes the previous sector. A sector that has started
+always completes in its packet, so a packet can exceed ``MAX_FLITS`` flits
+only by the flits that finish its last sector. Four raw sectors fill exactly
+five flits, and the default ``MAX_FLITS`` of 10 holds eight raw sectors.
+
+Because ``xb_last`` is decided when a flit is built, the packer may hold a
+flit while the next sector of the flit's port is one stage short of the
+header queue, and may then wait for that sector's units. Holds and such
+waits delay a flit by at most two cycles in all. A flit that has waited for
+its lock or a credit is neither held nor kept waiting for a later sector's
+units.
 
 Partitions and ports can meet on one return port in any order. Flits of
 one packet are never interleaved with flits of another packet on the same
@@ -310,8 +313,10 @@ to the second ``clk`` edge after the ``reg_clk`` edge that withdraws it. A
 core-side reset clears the acknowledge, so the core performs the access
 again at every ``clk`` edge that follows an edge in reset and at which it
 sees the request. A write taken before the port is in reset is thus
-performed at least once and can be performed at several edges, and a read
-that the reset withdraws returns no data. A counter written by a write that
+performed at least once and can be performed at several edges. The
+repeated accesses load no read data, so a read that the port completes at
+the first two ``reg_clk`` edges after ``reg_rst_n`` falls returns the value
+of its first access, and a read that the reset withdraws returns no data. A counter written by a write that
 the reset withdraws holds the written value up to the second ``clk`` edge
 after the withdrawal and counts only the increments after that edge.
 

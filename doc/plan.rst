@@ -471,6 +471,18 @@ release and the capture (review case R14). The counter's function is
 unchanged, ``make check-credit-equivalence`` proves it equal to the counter
 of ``s03``, and the list was renewed. Run ``s04`` is the first built from it.
 
+Two further changes followed from failing cases. The packer held a flit for
+a following sector of any port, and for up to three cycles once the wait
+for that sector's units was counted, which took a first flit to 15 to 17
+cycles behind a lock handover and a credit's use to 6 or 7 cycles. It now
+holds a flit only for the sector pushed at the last edge with the flit's
+port, within two delay cycles in all, and a flit that has waited for its
+port spends that budget at once. ``crp_regs`` loaded ``read_data`` at the
+accesses that a register-port reset repeats, while the port could still be
+sampling it. It now loads no read data from them up to the fall of their
+request (review cases R26 and R27). Run ``s20`` is the first built from
+these sources.
+
 Results so far
 --------------
 

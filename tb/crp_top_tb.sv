@@ -24,10 +24,10 @@ module crp_top_tb;
   localparam int CREDIT_WINDOW = 4;
   localparam int COUNTER_MAX = 63;
 
-  // A sector's header enters the header queue at E4, so every flit issued
-  // from E6 on, and launched at the return port seven cycles after the
-  // transfer, is built with the sector in the queue.
-  localparam int READY_CYCLES = 7;
+  // The stream rule counts seven cycles from a sector's transfer to the
+  // partition's launch of a flit that it can join, and the return port
+  // launches that flit one edge later.
+  localparam int READY_CYCLES = 8;
 
   localparam int SOURCE_IDLE = 0;
   localparam int SOURCE_RANDOM_FILE = 1;
