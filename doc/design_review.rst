@@ -333,6 +333,30 @@ plan alone.
      - high
      - The probe is removed when its group needs no delay.
      - The first ECO round of run ``e10``
+   * - R26
+     - The packer held a flit for a sector of any port one or two stages
+       short of the header queue, also after the flit had waited for its
+       lock or a credit, and then waited a cycle for that sector's units.
+       A sector's first flit came at 15 to 17 cycles behind a lock
+       handover and a credit's use at 6 or 7 cycles, with the next sector
+       close behind.
+     - high
+     - The packer holds a flit only for the sector pushed at the last edge
+       with the flit's port. Holds and waits for a later sector's units
+       delay a flit by two cycles at most, and a wait for the port spends
+       the whole budget, after which a sector whose units are not yet
+       prefetched does not join.
+     - ``latency`` (cases a to d and 1,365 sector pairs), run ``b04``
+   * - R27
+     - The core side of the register port performed the access again at
+       every edge of a register-port reset and reloaded ``read_data`` each
+       time, while the port could still sample it at its first two
+       ``reg_clk`` edges. A read of a counting ``SECTOR_COUNT`` could
+       return a value that the counter never held.
+     - high
+     - The accesses that a register-port reset repeats load no read data
+       up to the fall of their request.
+     - ``make read-data-hold``, run ``b04``
 
 Rows S1 to S5 come from a second review of the revised lock and credit
 protocol, made in the same way, and row R11 is a case that the first review
@@ -340,5 +364,5 @@ left to the protocol model. Row R12 was found at the top's first global
 route, row R13 at its first sign-off, rows R14 to R16 at the first whole
 ``make signoff``, rows R17 to R19 in the records of release 1.0, row R20 in
 the first run of release 1.0.1, row R21 in run ``e05``, row R22 in run
-``e06``, row R23 in run ``e07``, row R24 in run ``s17`` and row R25 in run
-``s18``.
+``e06``, row R23 in run ``e07``, row R24 in run ``s17``, row R25 in run
+``s18`` and rows R26 and R27 in directed cases of the bench after ``s18``.

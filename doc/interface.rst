@@ -165,14 +165,26 @@ Latency
 Latency is counted from the edge at which an input is sampled to the edge
 at which the output that it causes is launched.
 
-=========================================================== ====== ============
-Path                                                        Target Design
-=========================================================== ====== ============
-sector transfer to its first flit at ``ret<M>_valid``,      14     8 with the lock held, 10 from a free port, 14 from a port
-port free, credits available                                       whose lock another idle partition holds
-credit pulse at ``ret<M>_credit`` to the flit that uses it, 5      4
-partition starved of credits
-=========================================================== ====== ============
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Target
+     - Design
+   * - sector transfer to its first flit at ``ret<M>_valid``
+     - 14
+     - 8 alone and at most 10 with the lock held, 7 and 9 for a zero
+       sector, 10 from a free port, 14 from a port whose lock another idle
+       partition holds
+   * - credit pulse at ``ret<M>_credit`` to the flit that uses it,
+       partition starved of credits
+     - 5
+     - 4
+
+The figures hold without contention, which means that no other partition
+requests the port and the return network has a free buffer, and whatever
+the slice sends next. A sector's first flit with the lock held comes later
+than alone only when the packer holds it for the next sector of its port.
 
 Throughput
 ~~~~~~~~~~

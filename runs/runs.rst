@@ -466,6 +466,16 @@ figure that rests on the register file's typical-only model is an estimate.
      - 
      - 
      - 
+   * - ``b04``
+     - both
+     - sector pairs, credit probes and register-port resets, before and
+       after the packer and read data repairs
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 ``c01`` records each of the project's own checks failing on a bad input.
 The records are in this folder, one file a run, with the placement pictures
