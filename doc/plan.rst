@@ -105,6 +105,18 @@ rules of the interface specification. A flit that needs units not yet in the
 prefetch registers waits, so no flit but the last of a packet has an empty
 slot. The prefetch registers hold three units per bank lane.
 
+A sector's header enters the head window one cycle before its units reach
+the prefetch registers. Each flit has a budget of two delay cycles, renewed
+when a flit leaves. A flit that ends where the next sector could start is
+held for a cycle while the sector pushed at the last edge has the flit's
+port and no cycle is spent. A sector whose header entered the window at the
+last edge joins while at most one cycle is spent, and the flit waits for
+its units. Each cycle with a hold or such a wait spends one cycle of the
+budget, and a cycle in which the flit's port is not ready spends the whole
+budget. A stream of constant sectors offered every cycle on one port
+therefore packs two sectors to a flit, and so does a stream of zero
+sectors.
+
 The packer keeps a lock state and a credit count for each return port.
 
 ========= ====================================================================================
