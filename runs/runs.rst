@@ -476,6 +476,15 @@ figure that rests on the register file's typical-only model is an estimate.
      - 
      - 
      - 
+   * - ``b05``
+     - both
+     - packing checks for packer mutants 91, 98 and 108
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 ``c01`` records each of the project's own checks failing on a bad input.
 The records are in this folder, one file a run, with the placement pictures

@@ -73,6 +73,7 @@ module crp_top_tb;
     int sectors;
     int first_cycle;
     int last_cycle;
+    int last_slots;
   } packet_t;
 
   typedef struct packed {
@@ -820,7 +821,7 @@ module crp_top_tb;
       end
       check_packet_end(m, slots);
       packet_log[m].push_back('{src: packet_src[m], flits: packet_flits[m], sectors: packet_sectors[m],
-                                first_cycle: packet_first_cycle[m], last_cycle: cycle});
+                                first_cycle: packet_first_cycle[m], last_cycle: cycle, last_slots: slots});
       packet_open[m] = 1'b0;
     end
   endtask
@@ -1805,6 +1806,89 @@ module crp_top_tb;
     net_hold[0] = 1'b0;
   endtask
 
+  // A stream of zero sectors on one port with its lock held is packed two
+  // sectors to a flit, so each flit is a packet, and the hold for the second
+  // sector keeps every sector within the zero sector's t+9.
+  task automatic zero_stream(int n, int port, int sectors);
+    int ignored;
+    int first_arrival;
+    int first_packet;
+    int waited;
+    int flits;
+    int pairs;
+    bit steady;
+    send_pair(n, port, 0, port, NO_SECTOR, 0, 1'b0, ignored);
+    wait_buffers(port);
+    first_arrival = arrival_cycle[n].size();
+    first_packet = packet_log[port].size();
+    measured_worst = 0;
+    measure_all[n] = 1'b1;
+    class_script[n].delete();
+    start_source(n, SOURCE_GENERATED, sectors, port, 100, 0);
+    waited = 0;
+    while ((arrival_cycle[n].size() < first_arrival + sectors || slice_busy(n)) && waited < 100) begin
+      cycles(1);
+      waited++;
+    end
+    measure_all[n] = 1'b0;
+    cycles(4);
+
+    // every sector taken on consecutive edges
+    steady = arrival_cycle[n].size() == first_arrival + sectors;
+    for (int k = 1; steady && k < sectors; k++) begin
+      if (arrival_cycle[n][first_arrival + k] != arrival_cycle[n][first_arrival] + k) steady = 1'b0;
+    end
+
+    // packets of one flit with two sectors
+    flits = 0;
+    pairs = 0;
+    for (int k = first_packet; k < packet_log[port].size(); k++) begin
+      flits += packet_log[port][k].flits;
+      if (packet_log[port][k].src == n && packet_log[port][k].flits == 1 && packet_log[port][k].sectors == 2
+          && packet_log[port][k].last_slots == 2) begin
+        pairs++;
+      end
+    end
+    $display("zero stream, lock held: %0d sectors to port %0d in %0d flits, %0d of them with two sectors, first flits at most t+%0d",
+             sectors, port, flits, pairs, measured_worst);
+    if (!steady || slice_busy(n)) begin
+      fail($sformatf("zero stream, lock held: slice %0d did not send %0d zero sectors to port %0d on consecutive edges",
+                     n, sectors, port));
+    end else if (measured_worst > 9 || flits != sectors / 2 || pairs != sectors / 2) begin
+      fail($sformatf("zero stream, lock held: %0d sectors in %0d flits, %0d of them with two sectors, first flits at most t+%0d, expected %0d flits of two sectors within t+9",
+                     sectors, flits, pairs, measured_worst, sectors / 2));
+    end
+  endtask
+
+  // Two sectors to one port with the lock held, the second taken gap edges
+  // after the first, leave as one packet. A sector whose header entered the
+  // head window at the last edge joins while at most one cycle of the budget
+  // is spent, and the flit waits a cycle for its units. Behind a raw sector
+  // it joins the flit that carries the raw sector's last unit.
+  task automatic packed_pair(int n, int port, int first_class, int second_class, int gap, int expected_latency,
+                             int expected_flits, int expected_slots);
+    int ignored;
+    int latency;
+    int first_packet;
+    packet_t packet;
+    send_pair(n, port, first_class, port, NO_SECTOR, 0, 1'b0, ignored);
+    wait_buffers(port);
+    first_packet = packet_log[port].size();
+    send_pair(n, port, first_class, port, second_class, gap, 1'b1, latency);
+    cycles(4);
+    packet = '{src: -1, flits: 0, sectors: 0, first_cycle: 0, last_cycle: 0, last_slots: 0};
+    if (packet_log[port].size() > first_packet) packet = packet_log[port][first_packet];
+    $display("packed pair, lock held: first flit of a %s sector at t+%0d with a %s sector to its port %0d cycles later, %0d packets, the first of %0d flits with %0d sectors and %0d slots in its last flit",
+             class_name(first_class), latency, class_name(second_class), gap, packet_log[port].size() - first_packet,
+             packet.flits, packet.sectors, packet.last_slots);
+    if (latency != expected_latency || packet_log[port].size() != first_packet + 1 || packet.src != n
+        || packet.flits != expected_flits || packet.sectors != 2 || packet.last_slots != expected_slots) begin
+      fail($sformatf("packed pair, lock held: first flit of a %s sector at t+%0d with a %s sector to its port %0d cycles later, %0d packets, the first of %0d flits with %0d sectors and %0d slots in its last flit, expected t+%0d and one packet of %0d flits with both sectors and %0d slots in its last flit",
+                     class_name(first_class), latency, class_name(second_class), gap, packet_log[port].size() - first_packet,
+                     packet.flits, packet.sectors, packet.last_slots, expected_latency, expected_flits, expected_slots));
+    end
+  endtask
+
   task automatic run_latency();
     int n;
     int worst;
@@ -1836,6 +1920,12 @@ module crp_top_tb;
     check_idle_owner();
     if (worst > 14) fail($sformatf("sector latency %0d cycles, above the target of 14", worst));
     check_pair_bounds();
+
+    // packing within the delay budget, lock held
+    zero_stream(0, 0, 8);
+    packed_pair(0, 0, 1, 1, 1, 9, 1, 4);
+    packed_pair(0, 0, 1, 1, 2, 10, 1, 4);
+    packed_pair(0, 0, 4, 1, 2, 8, 2, 3);
 
     // short bursts of small sectors, each sector within the target
     measured_worst = 0;
