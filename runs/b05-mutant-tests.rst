@@ -77,9 +77,9 @@ At the top a mutant changes one partition only, and every mutant has the
 verdict and the catching run that it had before. The top's survivors were
 not examined here. Mutants 93 and 108 there keep zero sectors out of a
 flit in the cycle their header enters the head window once the budget is
-spent, in ``u_part1`` and ``u_part0``. Mutant 28, killed by ``rate`` in
-``b03``, survives again with the packer's later repairs, and mutant 26 is
-new to the draw.
+spent, in ``u_part1`` and ``u_part0``. Mutant 28, which ``rate`` killed
+in ``b03``, survives again, and mutant 26 is not among the survivors that
+``b03`` lists.
 
 The joins that these checks require are the plan's. The interface
 specification leaves a sector taken one to six cycles after the one
