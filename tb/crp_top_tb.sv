@@ -1805,6 +1805,302 @@ module crp_top_tb;
     net_hold[0] = 1'b0;
   endtask
 
+  // Sends the scripted sectors from slice n, each taken exactly its gap after
+  // the one before, and returns the edge that takes the first.
+  task automatic script_sectors(int n, int classes [$], int ports [$], int gaps [$], output int first_cycle);
+    int first;
+    int waited;
+    first = arrival_cycle[n].size();
+    first_cycle = -1;
+    class_script[n] = classes;
+    port_script[n] = ports;
+    start_source(n, SOURCE_GENERATED, classes.size(), ports[0], 100, classes[0], PORT_SCRIPT);
+    gap_script[n] = gaps;
+    source_start[n] = cycle + 2;
+    waited = 0;
+    while (arrival_cycle[n].size() < first + classes.size() && waited < 200) begin
+      cycles(1);
+      waited++;
+    end
+    if (arrival_cycle[n].size() < first + classes.size()) begin
+      fail($sformatf("slice %0d does not take its %0d scripted sectors", n, classes.size()));
+      return;
+    end
+    first_cycle = arrival_cycle[n][first];
+    for (int k = 1; k < classes.size(); k++) begin
+      if (arrival_cycle[n][first + k] - arrival_cycle[n][first + k - 1] != gaps[k - 1]) begin
+        fail($sformatf("slice %0d took scripted sector %0d %0d cycles after the one before, not %0d", n, k,
+                       arrival_cycle[n][first + k] - arrival_cycle[n][first + k - 1], gaps[k - 1]));
+      end
+    end
+  endtask
+
+  task automatic wait_quiet(int n, int limit, string what);
+    int waited;
+    bit busy;
+    waited = 0;
+    do begin
+      cycles(1);
+      waited++;
+      busy = slice_busy(n);
+      for (int m = 0; m < PORTS; m++) busy |= packet_open[m];
+    end while (busy && waited < limit);
+    if (busy) fail($sformatf("%s: slice %0d still has sectors or an open packet after %0d cycles", what, n, limit));
+    cycles(4);
+  endtask
+
+  // the packet of slice n on port m that begins at or after the given entry of the packet log
+  function automatic int packet_after(int m, int n, int from);
+    for (int k = from; k < packet_log[m].size(); k++) begin
+      if (packet_log[m][k].src == n) return k;
+    end
+    return -1;
+  endfunction
+
+  // Eight zero sectors wait on port 0 for a credit, so the first flit takes
+  // four of them from a queue of exactly eight and the second the other
+  // four. The twelve sectors sent before the reset leave the queue entry
+  // behind the eighth marked as on the port of the entry before it.
+  task automatic check_queue_of_eight();
+    int classes [$];
+    int ports [$];
+    int gaps [$];
+    int first;
+    int log_start;
+    int flits_before;
+    int k;
+    packet_t packet;
+    for (int m = 0; m < PORTS; m++) begin
+      net_depth[m] = 16;
+      net_turnaround[m] = 0;
+      net_hold[m] = 1'b0;
+    end
+    core_reset(4);
+    cycles(12);
+    for (int s = 0; s < 12; s++) begin
+      classes.push_back(0);
+      ports.push_back(0);
+      if (s > 0) gaps.push_back(1);
+    end
+    script_sectors(4, classes, ports, gaps, first);
+    wait_quiet(4, 60, "twelve zero sectors");
+
+    net_hold[0] = 1'b1;
+    core_reset(20);
+    cycles(12);
+    classes = {0, 0, 0, 0, 0, 0, 0, 0};
+    ports = {0, 0, 0, 0, 0, 0, 0, 0};
+    gaps = {1, 1, 1, 1, 1, 1, 1};
+    flits_before = flit_total[0];
+    script_sectors(4, classes, ports, gaps, first);
+    cycles(16);
+    if (flit_total[0] != flits_before) fail("a flit left port 0 before any credit");
+    log_start = packet_log[0].size();
+    net_hold[0] = 1'b0;
+    wait_quiet(4, 60, "eight zero sectors released by credits");
+    k = packet_after(0, 4, log_start);
+    if (k < 0) return;
+    packet = packet_log[0][k];
+    $display("queue of eight zero sectors on port 0 released by credits: %0d flits, %0d sectors, last flit %0d cycles after the first",
+             packet.flits, packet.sectors, packet.last_cycle - packet.first_cycle);
+    if (packet.flits != 2 || packet.sectors != 8 || packet.last_cycle - packet.first_cycle != 1) begin
+      fail($sformatf("eight zero sectors released by credits on port 0 leave as %0d flits with %0d sectors over %0d cycles, expected 2 flits with 8 sectors on consecutive cycles",
+                     packet.flits, packet.sectors, packet.last_cycle - packet.first_cycle + 1));
+    end
+  endtask
+
+  // Raw sectors on port 0 build a backlog, so that the flit with three zero
+  // sectors behind them is built while a zero sector for port 1 is already
+  // in the head window and the last sector was pushed at the last edge. The
+  // packet cannot take that last sector, so its port must not move the flit.
+  task automatic check_hold_behind_other_port();
+    int classes [$];
+    int ports [$];
+    int gaps [$];
+    int first;
+    int log_start;
+    int k;
+    int finish [2];
+    classes = {0, 0};
+    ports = {0, 1};
+    gaps = {1};
+    script_sectors(4, classes, ports, gaps, first);
+    wait_quiet(4, 60, "slice 4 taking ports 0 and 1");
+    for (int raw = 4; raw <= 11; raw++) begin
+      for (int last_port = 0; last_port < 2; last_port++) begin
+        classes.delete();
+        ports.delete();
+        gaps.delete();
+        repeat (raw) begin
+          classes.push_back(4);
+          ports.push_back(0);
+        end
+        classes = {classes, 0, 0, 0, 0, 0};
+        ports = {ports, 0, 0, 0, 1, last_port};
+        repeat (classes.size() - 1) gaps.push_back(1);
+        log_start = packet_log[0].size();
+        script_sectors(4, classes, ports, gaps, first);
+        wait_quiet(4, 80, "raw sectors and zero sectors on ports 0 and 1");
+
+        // the last sector on port 0 leaves in a packet of its own
+        finish[last_port] = -1;
+        k = packet_log[0].size() - (last_port == 0 ? 2 : 1);
+        if (k >= log_start && packet_log[0][k].src == 4) finish[last_port] = packet_log[0][k].last_cycle - first;
+      end
+      $display("%0d raw sectors, three zero sectors on port 0, one on port 1: last flit on port 0 at t+%0d, t+%0d with a last sector on port 1",
+               raw, finish[0], finish[1]);
+      if (finish[0] < 0 || finish[0] != finish[1]) begin
+        fail($sformatf("%0d raw sectors, three zero sectors on port 0, one on port 1 and one on port 0: last flit on port 0 at t+%0d, not at t+%0d as with the last sector on port 1",
+                       raw, finish[0], finish[1]));
+      end
+    end
+  endtask
+
+  // Another idle partition holds the port, so the constant sector's flit
+  // has spent its delay budget when a zero sector reaches the head window.
+  // A zero sector has no units to wait for and joins every flit of its
+  // packet built after its header is in the window.
+  task automatic check_zero_after_lock_wait();
+    int classes [$];
+    int ports [$];
+    int gaps [$];
+    int first;
+    int log_start;
+    int ignored;
+    int k;
+    int port;
+    int zero_cycle;
+    bit joined;
+    bit can_join;
+    string between;
+    packet_t packet;
+    for (int n = 0; n < 2; n++) begin
+      port = 2 + n;
+      for (int zeros = 1; zeros <= 2; zeros++) begin
+        for (int gap = 6; gap <= 8; gap++) begin
+          send_pair(n + 4, port, 3, port, NO_SECTOR, 0, 1'b0, ignored);
+          cycles(4);
+          if (zeros == 1) begin
+            classes = {1, 0};
+            ports = {port, port};
+            gaps = {gap};
+          end else begin
+            classes = {1, 0, 0};
+            ports = {port, port, port};
+            gaps = {1, gap - 1};
+          end
+          log_start = packet_log[port].size();
+          script_sectors(n, classes, ports, gaps, first);
+          wait_quiet(n, 60, "a constant sector and zero sectors behind a lock wait");
+          k = packet_after(port, n, log_start);
+          if (k < 0) begin
+            fail($sformatf("no packet from slice %0d on port %0d", n, port));
+            continue;
+          end
+          packet = packet_log[port][k];
+          zero_cycle = first + gap;
+          joined = packet.sectors == zeros + 1;
+          can_join = zero_cycle + 7 <= packet.first_cycle;
+          between = zeros == 2 ? ", a zero sector at t+1" : "";
+          $display("constant sector at t%s and a zero sector at t+%0d on port %0d held by idle slice %0d: first flit at t+%0d with %0d sectors",
+                   between, gap, port, n + 4, packet.first_cycle - first, packet.sectors);
+          if (joined != can_join) begin
+            fail($sformatf("slice %0d: a zero sector taken at t+%0d %s the flit of a constant sector taken at t, which reaches port %0d at t+%0d",
+                           n, gap, joined ? "joins" : "does not join", port, packet.first_cycle - first));
+          end
+        end
+      end
+    end
+  endtask
+
+  // A raw sector's last unit waits on port 0 for a credit while a zero
+  // sector follows. With the credit pulse at c, the flit with that unit
+  // leaves at c+4 and takes the zero sector once its header is in the head
+  // window, whatever the flit has waited.
+  task automatic check_zero_after_credit_wait();
+    int classes [$];
+    int ports [$];
+    int gaps [$];
+    int first;
+    int log_start;
+    int waited;
+    int k;
+    int zero_cycle;
+    bit joined;
+    bit can_join;
+    packet_t packet;
+    for (int m = 0; m < PORTS; m++) net_hold[m] = m == 0;
+    core_reset(20);
+    cycles(12);
+    for (int lead = 2; lead <= 4; lead++) begin
+      classes = {4, 0};
+      ports = {0, 0};
+      gaps = {20};
+      log_start = packet_log[0].size();
+      net_extra[0] = 1;
+      class_script[0] = classes;
+      port_script[0] = ports;
+      first = arrival_cycle[0].size();
+      start_source(0, SOURCE_GENERATED, 2, 0, 100, 4, PORT_SCRIPT);
+      gap_script[0] = gaps;
+      source_start[0] = cycle + 2;
+      waited = 0;
+      while (arrival_cycle[0].size() <= first && waited < 20) begin
+        cycles(1);
+        waited++;
+      end
+      if (arrival_cycle[0].size() <= first) begin
+        fail("slice 0 does not take its raw sector");
+        return;
+      end
+      zero_cycle = arrival_cycle[0][first] + 20;
+      net_force_at[0] = zero_cycle + lead;
+      waited = 0;
+      while ((arrival_cycle[0].size() < first + 2 || cycle < zero_cycle + lead + 12) && waited < 60) begin
+        cycles(1);
+        waited++;
+      end
+      if (arrival_cycle[0].size() < first + 2 || arrival_cycle[0][first + 1] != zero_cycle) begin
+        fail("slice 0 does not take its zero sector 20 cycles after the raw sector");
+      end
+
+      // one credit at a time until port 0 is idle again
+      waited = 0;
+      while ((slice_busy(0) || packet_open[0]) && waited < 100) begin
+        if (net_held[0] == 0 && net_extra[0] == 0) net_extra[0] = 1;
+        cycles(1);
+        waited++;
+      end
+      if (slice_busy(0) || packet_open[0]) fail("slice 0's sectors are not sent after the credit waits");
+      cycles(4);
+      k = packet_after(0, 0, log_start);
+      if (k < 0) begin
+        fail("no packet from slice 0 on port 0");
+        continue;
+      end
+      packet = packet_log[0][k];
+      joined = packet.sectors == 2;
+      can_join = zero_cycle + 7 <= packet.last_cycle;
+      $display("raw sector's last unit waiting on port 0, credit pulse at z+%0d after a zero sector at z: flit at z+%0d with %0d sectors in the packet",
+               lead, packet.last_cycle - zero_cycle, packet.sectors);
+      if (joined != can_join) begin
+        fail($sformatf("a zero sector taken at z %s the flit that ends a raw sector at z+%0d after a credit wait",
+                       joined ? "joins" : "does not join", packet.last_cycle - zero_cycle));
+      end
+    end
+    cycles(8);
+    net_to_send[0] = net_depth[0] - net_held[0] - net_release[0].size();
+    net_hold[0] = 1'b0;
+  endtask
+
+  task automatic check_delay_budget_cases();
+    check_queue_of_eight();
+    check_hold_behind_other_port();
+    check_zero_after_lock_wait();
+    check_zero_after_credit_wait();
+    drain();
+  endtask
+
   task automatic run_latency();
     int n;
     int worst;
@@ -1876,6 +2172,7 @@ module crp_top_tb;
     if (credit_latency_max > 5) fail($sformatf("credit latency %0d cycles, above the target of 5", credit_latency_max));
     drain();
     check_counters("after the latency probes");
+    check_delay_budget_cases();
   endtask
 
   // A slice is backlogged when its header queue has refused it for a while,
