@@ -108,10 +108,11 @@ slot. The prefetch registers hold three units per bank lane.
 A sector's header enters the head window one cycle before its units reach
 the prefetch registers. Each flit has a budget of two delay cycles, renewed
 when a flit leaves. A flit that ends where the next sector could start is
-held for a cycle while the sector pushed at the last edge has the flit's
-port and no cycle is spent. A sector whose header entered the window at the
-last edge joins while at most one cycle is spent, and the flit waits for
-its units. Each cycle with a hold or such a wait spends one cycle of the
+held for a cycle while that next sector is the one pushed at the last edge,
+has the flit's port and no cycle is spent. A sector with units whose header
+entered the window at the last edge joins while at most one cycle is spent,
+and the flit waits for its units. A sector without units joins whatever is
+spent. Each cycle with a hold or such a wait spends one cycle of the
 budget, and a cycle in which the flit's port is not ready spends the whole
 budget. A stream of constant sectors offered every cycle on one port
 therefore packs two sectors to a flit, and so does a stream of zero
