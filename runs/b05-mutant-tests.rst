@@ -85,3 +85,42 @@ The joins that these checks require are the plan's. The interface
 specification leaves a sector taken one to six cycles after the one
 before it free to join or not, so the checks hold the packer to its
 plan, not the port to its specification.
+
+Top level
+---------
+
+``signoff run signoff/crp_top.toml --only lock,design,bench,coverage,mutants``
+left four further survivors besides the equivalent 22 of ``b03``. Each
+changes one partition, so each check drives that partition's slice. The
+``latency`` run ends with one check for each:
+
+====== ================================================ ==========================================
+Mutant Change                                           Check
+====== ================================================ ==========================================
+26     ``u_part4``'s header queue sees a fifth window   eight zero sectors queued on port 0 behind
+       entry after a pop of four from exactly eight     held credits leave as one packet of two
+                                                        flits on consecutive cycles
+28     ``u_part4`` holds a flit of three joined         after 4 to 11 raw sectors, three zero
+       sectors although a fourth entry is in the        sectors to port 0 and one to port 1, the
+       window                                           last flit on port 0 leaves at the same
+                                                        cycle whatever the fifth sector's port
+93     ``u_part1`` keeps a zero sector out of a flit    behind a lock held by an idle partition,
+       whose budget is spent (window entry 2)           a zero sector taken at t+6 or t+7 joins
+                                                        the flit of a constant sector taken at t
+108    ``u_part0`` does the same at window entry 0      a zero sector joins the flit that carries
+                                                        a raw sector's last unit after a credit
+                                                        wait
+====== ================================================ ==========================================
+
+The mutants fail as follows::
+
+    26:  eight zero sectors released by credits: slice 4 still has sectors or an open packet after 60 cycles
+    28:  8 raw sectors, ... last flit on port 0 at t+19, not at t+18 as with the last sector on port 1
+    93:  slice 1: a zero sector taken at t+7 does not join the flit of a constant sector taken at t, which reaches port 3 at t+14
+    108: a zero sector taken at z does not join the flit that ends a raw sector at z+7 after a credit wait
+
+Afterwards 29 of the 30 mutants over all modules and all 20 control
+mutants were caught at the top, with 22 left, and only these four changed
+verdict against a run on the bench before them. Mutant 26's check rests
+on an entry written before a core reset, since the queue's entries have no
+reset. Only 8 and 9 raw sectors tell mutant 28 from the design.

@@ -448,6 +448,16 @@ figure that rests on the register file's typical-only model is an estimate.
      - 
      - 0 misses
      - 
+   * - ``s20``
+     - both
+     - release run of ``56c1656`` with the packer and read data repairs;
+       partition signed off, stopped in the top's first ECO round
+     - +30.6 (partition, sign-off); -35.6 (top, routed source), +5.6 (top, first round's session)
+     - 0.0
+     - +4.7 (partition, sign-off); +1.6 (top, routed source)
+     - 
+     - 
+     - 
    * - ``b02``
      - both
      - bench, coverage and mutants
@@ -463,6 +473,16 @@ figure that rests on the register file's typical-only model is an estimate.
      - 
      - 
      - 
+     - 
+     - 
+     - 
+   * - ``e11``
+     - crp_partition
+     - partition of ``6a8ad1f`` to its tree stage at 4 threads, for the
+       issue decision's slack before the repairs
+     - +40.5 (decision +48.6)
+     - 0.0
+     - +7.0
      - 
      - 
      - 
@@ -489,7 +509,7 @@ figure that rests on the register file's typical-only model is an estimate.
 ``c01`` records each of the project's own checks failing on a bad input.
 The records are in this folder, one file a run, with the placement pictures
 ``crp_partition_place.png`` and ``crp_top_place.png`` of ``p03`` and ``t01``
-and the final layout pictures ``crp_partition_final.png`` and
+and the final layout pictures ``crp_partition_final.png`` of ``s20`` and
 ``crp_top_final.png`` of ``s16``. ``signoff.csv`` holds the figures of the
 sign-off run ``s16``, and ``s16-paths.rst`` its worst paths (``s09-paths.rst``
 those of release 1.0), which ``scripts/path_excerpt.py`` generates from the
