@@ -510,7 +510,7 @@ figure that rests on the register file's typical-only model is an estimate.
 The records are in this folder, one file a run, with the placement pictures
 ``crp_partition_place.png`` and ``crp_top_place.png`` of ``p03`` and ``t01``
 and the final layout pictures ``crp_partition_final.png`` of ``s20`` and
-``crp_top_final.png`` of ``s16``. ``signoff.csv`` holds the figures of the
-sign-off run ``s16``, and ``s16-paths.rst`` its worst paths (``s09-paths.rst``
+``crp_top_final.png`` of ``s16``. ``signoff.csv`` holds the partition's
+sign-off figures of ``s20`` and the top's of ``s16``, and ``s16-paths.rst`` its worst paths (``s09-paths.rst``
 those of release 1.0), which ``scripts/path_excerpt.py`` generates from the
 sign-off reports.
