@@ -451,7 +451,8 @@ figure that rests on the register file's typical-only model is an estimate.
    * - ``s20``
      - both
      - release run of ``56c1656`` with the packer and read data repairs;
-       partition signed off, stopped in the top's first ECO round
+       partition signed off; the top's first ECO round kept its source after
+       three passes of its route check, stopped as the second began
      - +30.6 (partition, sign-off); -35.6 (top, routed source), +5.6 (top, first round's session)
      - 0.0
      - +4.7 (partition, sign-off); +1.6 (top, routed source)
@@ -511,6 +512,7 @@ The records are in this folder, one file a run, with the placement pictures
 ``crp_partition_place.png`` and ``crp_top_place.png`` of ``p03`` and ``t01``
 and the final layout pictures ``crp_partition_final.png`` of ``s20`` and
 ``crp_top_final.png`` of ``s16``. ``signoff.csv`` holds the partition's
-sign-off figures of ``s20`` and the top's of ``s16``, and ``s16-paths.rst`` its worst paths (``s09-paths.rst``
-those of release 1.0), which ``scripts/path_excerpt.py`` generates from the
+sign-off figures of ``s20`` and the top's of ``s16``. ``s16-paths.rst``
+holds the worst paths of ``s16`` and ``s09-paths.rst`` those of release
+1.0, which ``scripts/path_excerpt.py`` generates from the
 sign-off reports.

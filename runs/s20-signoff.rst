@@ -8,12 +8,12 @@ packer's delay budget and the register block's read data repair (review
 cases R26 and R27), and the flow carries the ECO stage's probe removal and
 changed-net estimate (R24 and R25).
 
-The release commit differs from ``56c1656`` in the bench, the documents,
+The main line after this run differs from ``56c1656`` in the bench, the documents,
 ``flow/issue_path.tcl`` and the text of one expression of
 ``rtl/crp_packer.sv``, an OR over the four window entries written out term
 by term, which Icarus elaborates and the loop form it replaced did not.
-``make build/crp_partition/synth.v build/crp_top/synth.v`` from the release
-commit's RTL gave netlists byte-identical to this run's, so every stage
+``make build/crp_partition/synth.v build/crp_top/synth.v`` from the main
+line's RTL gave netlists byte-identical to this run's, so every stage
 after synthesis has the same inputs.
 
 Partition
@@ -99,15 +99,20 @@ changed nets' estimates reached +5.6 ps of setup and +7.5 ps of hold::
     eco: detailed route in 105.7 minutes
     eco: 960 nets changed, router 0 violations, check 3 new markers between changed nets and others, 16 new on one net alone, 224 others
     eco: the nets of the markers, net9779, net10757, are routed again
+    eco: detailed route in 160.3 minutes
+    eco: 960 nets changed, router 0 violations, check 3 new markers between changed nets and others, 16 new on one net alone, 224 others
+    eco: violations left after routing, the routed database is kept
+    eco: round 2 on 5_eco_1
 
 Each pass of the route check sends the nets of the new markers back to
 the router, which routes on the whole grid, so a pass for two or three
-nets took 51 minutes, as long as the round's first route of 944 nets. The
-stage allows three such passes and keeps the round's source when markers
-remain after the third, which would undo the round.
+nets took 51 to 55 minutes, as long as the round's first route of 944
+nets. Three markers between changed nets and others were left after the
+third pass, the most that the stage allows, so the round kept its routed
+source and its repairs were undone. The markers were not examined.
 
-The run was stopped in the first round's third pass of the route check,
-at 00:55, so that the session's work could land. The top has no final
+The run was stopped at 00:52, as the second round began, so that the
+session's work could land. The top has no final
 database from this run, and its sign-off, ``make views``, flat timing, the
 clock balance check, the cell and floorplan checks and the netlist
 simulations of the recipe did not run.
