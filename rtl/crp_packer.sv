@@ -195,25 +195,38 @@ module crp_packer (
   // A flit may be held or wait for the units of a sector that joined it for
   // two cycles in all. A flit that has waited for its port spends the whole
   // budget, so the lock and credit latencies are never lengthened.
+  // The next sector of a stream, pushed one edge after the sector before it,
+  // spends nothing, so a stream packs as if it were queued. Its holds and
+  // unit waits end once the flit has been pending for STREAM_WAIT_LIMIT
+  // cycles, which keeps the first flit within 14 cycles of its sector.
+  localparam int STREAM_WAIT_LIMIT = 7;
+
   logic       delay_one;
   logic       delay_two;
   logic       fresh;
+  logic       stream_entry;
+  logic [2:0] waited;
+  logic       stream_open;
   logic [3:0] fresh_entry;
   logic [3:0] excluded;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fresh <= 1'b0;
+      stream_entry <= 1'b0;
     end else begin
       fresh <= head_more;
+      stream_entry <= head_more & fresh;
     end
   end
+
+  assign stream_open = waited < 3'(STREAM_WAIT_LIMIT);
 
   // The entry pushed two edges ago is the last one in the queue and has its
   // header in the window a cycle before its units reach the prefetch lanes.
   for (genvar k = 0; k < 4; k++) begin : g_fresh
     assign fresh_entry[k] = fresh & head_valid[k] & ~head_valid[k + 1];
-    assign excluded[k] = delay_two & fresh_entry[k] & ~head_units[k][0];
+    assign excluded[k] = fresh_entry[k] & ~head_units[k][0] & (stream_entry ? ~stream_open : delay_two);
   end
 
   // sectors joining the flit
@@ -344,7 +357,8 @@ module crp_packer (
 
   // issue
   // A flit whose end depends on the sector pushed at the last edge waits for
-  // it when that sector has the flit's port and the budget is unspent.
+  // it when that sector has the flit's port, and either follows the flit's
+  // newest sector by one edge or finds the budget unspent.
   logic       imminent;
   logic [4:0] hold_if;
   logic [4:0] go_if;
@@ -354,7 +368,7 @@ module crp_packer (
   logic       issue;
 
   assign flit_port = packet_open ? packet_port : head_port[0];
-  assign imminent = head_more & (tail_port == flit_port) & ~delay_one;
+  assign imminent = head_more & (tail_port == flit_port) & (fresh ? stream_open : ~delay_one);
 
   always_comb begin
     for (int m = 0; m <= 4; m++) begin
@@ -531,6 +545,8 @@ module crp_packer (
   logic fresh_units;
   logic fresh_wait;
   logic port_wait;
+  logic budget_hold;
+  logic budget_wait;
 
   assign pending = head_valid[0] | ~remaining[0];
 
@@ -542,16 +558,26 @@ module crp_packer (
   assign fresh_wait = fresh_units & ~units_ready;
   assign port_wait = pending & ~port_ready[flit_port];
 
+  // A hold on a fresh window tail and a unit wait on a stream entry are the
+  // stream's and spend nothing.
+  assign budget_hold = hold & ~fresh;
+  assign budget_wait = fresh_wait & ~stream_entry;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       delay_one <= 1'b0;
       delay_two <= 1'b0;
+      waited <= 3'd0;
     end else if (issue || !pending) begin
       delay_one <= 1'b0;
       delay_two <= 1'b0;
+      waited <= 3'd0;
     end else begin
-      delay_one <= delay_one | hold | fresh_wait | port_wait;
-      delay_two <= delay_two | port_wait | (delay_one & fresh_wait);
+      delay_one <= delay_one | budget_hold | budget_wait | port_wait;
+      delay_two <= delay_two | port_wait | (delay_one & budget_wait);
+      if (stream_open) begin
+        waited <= waited + 3'd1;
+      end
     end
   end
 
