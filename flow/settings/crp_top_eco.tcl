@@ -19,8 +19,11 @@ set balance_tap_sizes {BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BU
 
 # clock centring in the later rounds
 # A round centres the clock when the partitions' mean offset from the top's
-# mean is over this at either corner, and stops at half of it.
-set balance_centre_limit 1.5
+# mean is over this at either corner, and stops at half of it. The layer
+# stage's route comes after the last round and moved four partitions' pins
+# 1.7 ps later in s21, which took the mean at SS from +1.5 to +2.3 ps against
+# the check's 2 ps.
+set balance_centre_limit 1.0
 # A second sweep gained nothing in trials on the build of s09.
 set balance_centre_sweeps 1
 
