@@ -174,6 +174,12 @@ def partition_core_size(tap_share):
     core_area = (cell_area + macro_area) / (settings.number("utilization") - tap_share)
     width = round(math.sqrt(core_area * aspect_ratio) / site_width) * site_width
     height = round(core_area / width / row_height) * row_height
+
+    # Rounding can take the die over its goal while utilization stays a
+    # hair under the setting, as the netlist of s22 did (8,109.8 um2).
+    goal = settings.number("die_area_goal")
+    while (width + 2 * margin_x) * (height + 2 * margin_y) > goal:
+        height -= row_height
     return width, height
 
 

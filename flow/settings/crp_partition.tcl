@@ -32,6 +32,8 @@ set utilization 0.54
 # width over height of the plan's 64 x 132 um
 set aspect_ratio [expr {64.0 / 132.0}]
 set core_margin {1.08 1.08}
+# the die area goal of the sign-off limits, in um2
+set die_area_goal 8100
 set bank_master fakeregfile_128x64
 set banks_per_side 2
 set bank_orientation(west) R180
