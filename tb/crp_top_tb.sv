@@ -299,6 +299,7 @@ module crp_top_tb;
   bit exact_on [SLICES];
   int exact_file [SLICES];
   int exact_index [SLICES];
+  int exact_misses [SLICES];
 
   // return network, one flit buffer per port
   bit link_now;
@@ -774,6 +775,7 @@ module crp_top_tb;
     if (exact_on[source]) begin
       record = flit_record(exact_file[source], exact_index[source]);
       if (record[267:264] != 4'(m) || record[260] != ret_last[m] || record[259:256] != 4'(slots) || record[255:0] != ret_flit[m]) begin
+        exact_misses[source]++;
         fail($sformatf("slice %0d flit %0d on port %0d differs from the reference model: last %0d slots %0d, expected last %0d slots %0d%s",
                        source, exact_index[source], m, ret_last[m], slots, record[260], record[259:256],
                        record[255:0] != ret_flit[m] ? ", slot contents differ" : ""));
@@ -1489,6 +1491,11 @@ module crp_top_tb;
     endcase
   endfunction
 
+  function automatic string counted(int count, string noun);
+    if (count == 1) return $sformatf("%0d %s", count, noun);
+    return $sformatf("%0d %ss", count, noun);
+  endfunction
+
   function automatic string pair_text(pair_t pair);
     if (pair.second_class == NO_SECTOR) return "alone";
     if (pair.other_port != 0) return $sformatf("with a %s sector to another port %0d cycles later", class_name(pair.second_class), pair.gap);
@@ -1806,19 +1813,22 @@ module crp_top_tb;
     net_hold[0] = 1'b0;
   endtask
 
-  // A stream of zero sectors on one port with its lock held is packed two
-  // sectors to a flit, so each flit is a packet, and the hold for the second
-  // sector keeps every sector within the zero sector's t+9.
-  task automatic zero_stream(int n, int port, int sectors);
-    int ignored;
+  // Zero sectors offered on consecutive edges to one port pack as if the
+  // whole stream were queued, four to a flit and MAX_FLITS flits to a packet,
+  // also when the first flit waits for the lock.
+  task automatic zero_stream(int n, int port, int sectors, string lock);
     int first_arrival;
     int first_packet;
     int waited;
     int flits;
-    int pairs;
+    int packets;
+    int delivered;
+    int full_flits;
+    int expected_flits;
+    int expected_packets;
     bit steady;
-    send_pair(n, port, 0, port, NO_SECTOR, 0, 1'b0, ignored);
-    wait_buffers(port);
+    expected_flits = (sectors + 3) / 4;
+    expected_packets = (expected_flits + max_flits_now - 1) / max_flits_now;
     first_arrival = arrival_cycle[n].size();
     first_packet = packet_log[port].size();
     measured_worst = 0;
@@ -1826,7 +1836,7 @@ module crp_top_tb;
     class_script[n].delete();
     start_source(n, SOURCE_GENERATED, sectors, port, 100, 0);
     waited = 0;
-    while ((arrival_cycle[n].size() < first_arrival + sectors || slice_busy(n)) && waited < 100) begin
+    while ((arrival_cycle[n].size() < first_arrival + sectors || slice_busy(n) || packet_open[port]) && waited < 200) begin
       cycles(1);
       waited++;
     end
@@ -1839,24 +1849,78 @@ module crp_top_tb;
       if (arrival_cycle[n][first_arrival + k] != arrival_cycle[n][first_arrival] + k) steady = 1'b0;
     end
 
-    // packets of one flit with two sectors
+    // packets against the queued packing
     flits = 0;
-    pairs = 0;
+    packets = 0;
+    delivered = 0;
+    full_flits = 0;
     for (int k = first_packet; k < packet_log[port].size(); k++) begin
+      if (packet_log[port][k].src != n) continue;
+      packets++;
       flits += packet_log[port][k].flits;
-      if (packet_log[port][k].src == n && packet_log[port][k].flits == 1 && packet_log[port][k].sectors == 2
-          && packet_log[port][k].last_slots == 2) begin
-        pairs++;
-      end
+      delivered += packet_log[port][k].sectors;
+      full_flits += packet_log[port][k].flits - (packet_log[port][k].last_slots == 4 ? 0 : 1);
     end
-    $display("zero stream, lock held: %0d sectors to port %0d in %0d flits, %0d of them with two sectors, first flits at most t+%0d",
-             sectors, port, flits, pairs, measured_worst);
+    $display("zero stream, lock %s: %0d sectors to port %0d in %s, %0d of them with four headers, in %s, expected %0d flits of four headers in %s, first flits at most t+%0d",
+             lock, sectors, port, counted(flits, "flit"), full_flits, counted(packets, "packet"), expected_flits,
+             counted(expected_packets, "packet"), measured_worst);
     if (!steady || slice_busy(n)) begin
-      fail($sformatf("zero stream, lock held: slice %0d did not send %0d zero sectors to port %0d on consecutive edges",
-                     n, sectors, port));
-    end else if (measured_worst > 9 || flits != sectors / 2 || pairs != sectors / 2) begin
-      fail($sformatf("zero stream, lock held: %0d sectors in %0d flits, %0d of them with two sectors, first flits at most t+%0d, expected %0d flits of two sectors within t+9",
-                     sectors, flits, pairs, measured_worst, sectors / 2));
+      fail($sformatf("zero stream, lock %s: slice %0d did not send %0d zero sectors to port %0d on consecutive edges",
+                     lock, n, sectors, port));
+    end else if (flits != expected_flits || full_flits != sectors / 4 || packets != expected_packets || delivered != sectors) begin
+      fail($sformatf("zero stream, lock %s: %0d sectors to port %0d in %s, %0d of them with four headers, in %s, expected %0d flits of four headers in %s as if queued",
+                     lock, sectors, port, counted(flits, "flit"), full_flits, counted(packets, "packet"), expected_flits,
+                     counted(expected_packets, "packet")));
+    end
+    if (measured_worst > 14) begin
+      fail($sformatf("zero stream, lock %s: a sector's first flit at t+%0d, above the target of 14", lock, measured_worst));
+    end
+  endtask
+
+  // The model's mixed stream is offered on consecutive edges to a port that
+  // the slice's partition holds, and every flit must equal the model's
+  // packing of the whole stream queued.
+  task automatic mixed_stream(int n, int which, int max_flits);
+    int first_arrival;
+    int first_packet;
+    int waited;
+    int packets;
+    int flits;
+    int reference_packets;
+    int edges;
+    logic [267:0] record;
+    write_max_flits(max_flits);
+    wait_buffers(0);
+    first_arrival = arrival_cycle[n].size();
+    first_packet = packet_log[1].size();
+    start_exact(n, which);
+    start_source(n, SOURCE_MIXED_STREAM, mixed_stream_count, 1, 100);
+    waited = 0;
+    while ((arrival_cycle[n].size() < first_arrival + mixed_stream_count || slice_busy(n) || packet_open[1]) && waited < 600) begin
+      cycles(1);
+      waited++;
+    end
+    cycles(4);
+    edges = arrival_cycle[n].size() < first_arrival + mixed_stream_count ? -1
+            : arrival_cycle[n][first_arrival + mixed_stream_count - 1] - arrival_cycle[n][first_arrival] + 1;
+    packets = 0;
+    flits = 0;
+    for (int k = first_packet; k < packet_log[1].size(); k++) begin
+      if (packet_log[1][k].src != n) continue;
+      packets++;
+      flits += packet_log[1][k].flits;
+    end
+    reference_packets = 0;
+    for (int k = 0; k < flit_record_count(which); k++) begin
+      record = flit_record(which, k);
+      if (record[260]) reference_packets++;
+    end
+    $display("mixed stream, lock held, MAX_FLITS %0d: %0d sectors to port 1 over %0d edges in %0d flits and %0d packets, queued packing %0d flits and %0d packets, %0d flits differ",
+             max_flits, mixed_stream_count, edges, flits, packets, flit_record_count(which), reference_packets, exact_misses[n]);
+    finish_exact(n, $sformatf("mixed stream, lock held, MAX_FLITS %0d", max_flits));
+    if (packets != reference_packets) begin
+      fail($sformatf("mixed stream, lock held, MAX_FLITS %0d: %0d packets, the queued packing has %0d",
+                     max_flits, packets, reference_packets));
     end
   endtask
 
@@ -2189,6 +2253,7 @@ module crp_top_tb;
   task automatic run_latency();
     int n;
     int worst;
+    int ignored;
     int flits_before;
     int bursts [6][$] = '{'{0}, '{0, 0, 0}, '{0, 0, 0, 0, 0, 0}, '{1, 1, 0, 1}, '{2, 0, 0, 1, 0}, '{3, 0, 0, 0, 0, 2, 1}};
     for (int m = 0; m < PORTS; m++) begin
@@ -2211,18 +2276,29 @@ module crp_top_tb;
     sweep_pairs(LOCK_FREE);
     report_pairs();
     worst = measured_worst;
-    figure("sector_latency_cycles", worst);
     check_another_port();
     check_same_port();
     check_idle_owner();
-    if (worst > 14) fail($sformatf("sector latency %0d cycles, above the target of 14", worst));
     check_pair_bounds();
 
+    // streams offered every cycle pack as if queued, slice 0 holding port 0 and no partition port 1
+    core_reset(2);
+    cycles(12);
+    send_pair(0, 0, 0, 0, NO_SECTOR, 0, 1'b0, ignored);
+    cycles(4);
+    zero_stream(0, 0, 40, "held");
+    if (measured_worst > worst) worst = measured_worst;
+    zero_stream(0, 1, 40, "free");
+    if (measured_worst > worst) worst = measured_worst;
+    mixed_stream(0, MIXED_MF3, 3);
+    mixed_stream(0, MIXED_MF1, 1);
+    write_max_flits(10);
+
     // packing within the delay budget, lock held
-    zero_stream(0, 0, 8);
     packed_pair(0, 0, 1, 1, 1, 9, 1, 4);
     packed_pair(0, 0, 1, 1, 2, 10, 1, 4);
     packed_pair(0, 0, 4, 1, 2, 8, 2, 3);
+    if (measured_worst > worst) worst = measured_worst;
 
     // short bursts of small sectors, each sector within the target
     measured_worst = 0;
@@ -2241,6 +2317,9 @@ module crp_top_tb;
     end
     $display("sector latency in short bursts of small sectors: at most %0d cycles", measured_worst);
     if (measured_worst > 14) fail($sformatf("sector latency %0d cycles in a short burst, above the target of 14", measured_worst));
+    if (measured_worst > worst) worst = measured_worst;
+    figure("sector_latency_cycles", worst);
+    if (worst > 14) fail($sformatf("sector latency %0d cycles, above the target of 14", worst));
 
     // credit to flit, every partition starved of credits
     for (int m = 0; m < PORTS; m++) net_hold[m] = 1'b1;
@@ -2288,6 +2367,7 @@ module crp_top_tb;
     exact_on[n] = 1'b1;
     exact_file[n] = which;
     exact_index[n] = 0;
+    exact_misses[n] = 0;
   endtask
 
   task automatic finish_exact(int n, string what);
@@ -3173,6 +3253,7 @@ module crp_top_tb;
       exact_on[n] = 1'b0;
       exact_file[n] = RAW_MF10;
       exact_index[n] = 0;
+      exact_misses[n] = 0;
       slice_header[n] = 64'd0;
       slice_data[n] = 256'd0;
       source_mode[n] = SOURCE_IDLE;
