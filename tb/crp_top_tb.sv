@@ -85,6 +85,16 @@ module crp_top_tb;
     int latency;
   } pair_t;
 
+  typedef struct packed {
+    int state;
+    int first_class;
+    int count;
+    int gap;
+    bit zeros;
+    int first_latency;
+    int stream_latency;
+  } stream_t;
+
   // clocks and resets
   logic clk = 1'b0;
   logic reg_clk = 1'b0;
@@ -269,6 +279,7 @@ module crp_top_tb;
   int rate_window_cycles;
   int rate_window_sectors [SLICES];
   int sector_latency [SLICES];
+  int latency_log [SLICES][$];
   int source_start [SLICES];
   int gap_script [SLICES][$];
 
@@ -336,6 +347,10 @@ module crp_top_tb;
   // sector pairs to run and their first-flit latencies
   pair_t pair_jobs [$];
   pair_t pair_results [$];
+
+  // sector streams behind a first sector and their first-flit latencies
+  stream_t stream_jobs [$];
+  stream_t stream_results [$];
 
   // register port monitor
   bit reg_req_at_edge;
@@ -860,6 +875,7 @@ module crp_top_tb;
     end
     if (entry.measure) begin
       sector_latency[packet_src[m]] = sector_first_cycle[m] - entry.transfer_cycle;
+      latency_log[packet_src[m]].push_back(sector_latency[packet_src[m]]);
       if (sector_latency[packet_src[m]] > measured_worst) measured_worst = sector_latency[packet_src[m]];
     end
   endtask
@@ -1726,6 +1742,135 @@ module crp_top_tb;
     end
   endtask
 
+  // A mixed stream runs through the five classes in turn from an offset set
+  // by the gap, so that over the gaps every class follows every first class.
+  // A stream of zero sectors keeps a flit open longest.
+  function automatic int stream_class(stream_t job, int index);
+    if (job.zeros) return 0;
+    return (job.gap + index) % 5;
+  endfunction
+
+  function automatic string stream_text(stream_t job);
+    string classes;
+    classes = class_name(stream_class(job, 0));
+    for (int j = 1; j < job.count; j++) classes = {classes, ", ", class_name(stream_class(job, j))};
+    return $sformatf("a %s sector, then %s (%s) from %s later", class_name(job.first_class), counted(job.count, "sector"),
+                     classes, counted(job.gap, "cycle"));
+  endfunction
+
+  // Lane L sends from slice L on port 2L a first sector and then its stream,
+  // one sector per edge from gap edges after the first. Every sector's
+  // latency to its first flit is measured.
+  task automatic stream_in_lane(int lane, stream_t job, output stream_t result);
+    int ignored;
+    int port;
+    int first;
+    int waited;
+    int classes [$];
+    int ports [$];
+    int gaps [$];
+    port = 2 * lane;
+    result = job;
+    result.first_latency = -1;
+    result.stream_latency = -1;
+    if (job.state == LOCK_OTHER) begin
+      send_pair(lane + 4, port, 3, port + 1, 3, 1, 1'b0, ignored);
+      cycles(4);
+    end
+    wait_buffers(port);
+    classes = {job.first_class};
+    ports = {port};
+    for (int j = 0; j < job.count; j++) begin
+      classes.push_back(stream_class(job, j));
+      ports.push_back(port);
+      gaps.push_back(j == 0 ? job.gap : 1);
+    end
+    latency_log[lane].delete();
+    measure_all[lane] = 1'b1;
+    script_sectors(lane, classes, ports, gaps, first);
+    measure_all[lane] = 1'b0;
+    waited = 0;
+    while (slice_busy(lane) && waited < 100) begin
+      cycles(1);
+      waited++;
+    end
+    if (slice_busy(lane) || latency_log[lane].size() != job.count + 1) begin
+      fail($sformatf("sector streams, lock %s: %s not sent within 100 cycles", lock_name(job.state), stream_text(job)));
+    end else begin
+      result.first_latency = latency_log[lane][0];
+      for (int j = 1; j <= job.count; j++) begin
+        if (latency_log[lane][j] > result.stream_latency) result.stream_latency = latency_log[lane][j];
+      end
+    end
+    cycles(4);
+  endtask
+
+  task automatic sweep_streams(int state);
+    stream_t job [PAIR_LANES];
+    stream_t result [PAIR_LANES];
+    int ignored [PAIR_LANES];
+    stream_jobs.delete();
+    for (int first_class = 0; first_class < 5; first_class++) begin
+      for (int count = 1; count <= 5; count++) begin
+        for (int gap = 1; gap <= 7; gap++) begin
+          for (int zeros = 0; zeros < 2; zeros++) begin
+            stream_jobs.push_back('{state: state, first_class: first_class, count: count, gap: gap, zeros: zeros,
+                                    first_latency: -1, stream_latency: -1});
+          end
+        end
+      end
+    end
+
+    // each lane's slice takes both of its ports
+    if (state == LOCK_HELD) begin
+      fork
+        send_pair(0, 0, 3, 1, 3, 1, 1'b0, ignored[0]);
+        send_pair(1, 2, 3, 3, 3, 1, 1'b0, ignored[1]);
+      join
+      cycles(4);
+    end
+
+    for (int k = 0; k < stream_jobs.size(); k += PAIR_LANES) begin
+      if (state == LOCK_FREE) begin
+        core_reset(2);
+        cycles(12);
+      end
+      job[0] = stream_jobs[k];
+      job[1] = stream_jobs[k + 1 < stream_jobs.size() ? k + 1 : k];
+      fork
+        stream_in_lane(0, job[0], result[0]);
+        if (k + 1 < stream_jobs.size()) stream_in_lane(1, job[1], result[1]);
+      join
+      stream_results.push_back(result[0]);
+      if (k + 1 < stream_jobs.size()) stream_results.push_back(result[1]);
+    end
+  endtask
+
+  // one line per lock state with the worst first sector and the worst stream sector
+  task automatic report_streams();
+    stream_t first_worst;
+    stream_t stream_worst;
+    for (int state = 0; state < 3; state++) begin
+      first_worst.first_latency = -1;
+      stream_worst.stream_latency = -1;
+      foreach (stream_results[k]) begin
+        if (stream_results[k].state != state) continue;
+        if (stream_results[k].first_latency > first_worst.first_latency) first_worst = stream_results[k];
+        if (stream_results[k].stream_latency > stream_worst.stream_latency) stream_worst = stream_results[k];
+      end
+      $display("sector streams, lock %s: first sector at most %0d cycles (%s), stream sectors at most %0d cycles (%s)",
+               lock_name(state), first_worst.first_latency, stream_text(first_worst), stream_worst.stream_latency,
+               stream_text(stream_worst));
+    end
+    foreach (stream_results[k]) begin
+      if (stream_results[k].first_latency < 0 || stream_results[k].first_latency > 14 || stream_results[k].stream_latency > 14) begin
+        fail($sformatf("sector streams, lock %s: %s, first flits at t+%0d for the first sector and at most %0d cycles for the stream, above the target of 14",
+                       lock_name(stream_results[k].state), stream_text(stream_results[k]), stream_results[k].first_latency,
+                       stream_results[k].stream_latency));
+      end
+    end
+  endtask
+
   // case d: slice 0 has a sector waiting on port 0 without a credit, and its
   // next sector goes to port 0 or to port 1 lead cycles before the credit
   task automatic credit_pair(int waiting_class, int next_class, int next_port, int lead, output int latency);
@@ -2280,6 +2425,14 @@ module crp_top_tb;
     check_same_port();
     check_idle_owner();
     check_pair_bounds();
+
+    // a sector and then a stream of one to five sectors to its port, in every lock state
+    measured_worst = 0;
+    sweep_streams(LOCK_HELD);
+    sweep_streams(LOCK_OTHER);
+    sweep_streams(LOCK_FREE);
+    report_streams();
+    if (measured_worst > worst) worst = measured_worst;
 
     // streams offered every cycle pack as if queued, slice 0 holding port 0 and no partition port 1
     core_reset(2);
@@ -3221,7 +3374,7 @@ module crp_top_tb;
 
   initial begin
     int limit_us;
-    if (!$value$plusargs("watchdog_us=%d", limit_us)) limit_us = 60;
+    if (!$value$plusargs("watchdog_us=%d", limit_us)) limit_us = 100;
     #(limit_us * 1000.0);
     $display("BENCH FAIL run %s: watchdog after %0d us", test_name, limit_us);
     $fatal(1, "watchdog");
