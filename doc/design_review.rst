@@ -383,6 +383,31 @@ plan alone.
        paths under the setup margin, and of the pins over their slew limit,
        again on M6 and M5.
      - Run ``s21``
+   * - R30
+     - The repair of R26 allowed one cycle of hold per flit and none once a
+       wait for the port had spent the budget, and left out a sector with
+       units whose header entered the window at the last edge once the
+       budget was spent. It did not tell the next sector of a stream from
+       a sector further behind. A stream of zero sectors packed two to a
+       flit, each flit a packet of its own, and after a wait for the lock
+       or a credit a stream's packet ended with its first flit.
+     - high
+     - The next sector of a stream, pushed one edge after the flit's newest
+       sector, is held for and waited on without spending the budget, until
+       the flit has been pending for seven cycles.
+     - ``latency`` (zero streams with the lock held and from a free port, a
+       mixed stream, streams behind a sector in every lock state), run
+       ``b06``
+   * - R31
+     - The ECO rounds centred the top's clock only when the partitions'
+       mean offset from the top's mean was over 1.5 ps. The layer stage's
+       route after the last round moved four partition pins 1.7 ps later in
+       ``s21``, which took the mean at SS from +1.5 ps to +2.3 ps against
+       the clock balance check's 2 ps.
+     - medium
+     - The rounds centre the clock once the mean is over 1.0 ps, and stop
+       at 0.5 ps.
+     - Run ``s22``
 
 Rows S1 to S5 come from a second review of the revised lock and credit
 protocol, made in the same way, and row R11 is a case that the first review
@@ -392,4 +417,5 @@ route, row R13 at its first sign-off, rows R14 to R16 at the first whole
 the first run of release 1.0.1, row R21 in run ``e05``, row R22 in run
 ``e06``, row R23 in run ``e07``, row R24 in run ``s17``, row R25 in run
 ``s18``, rows R26 and R27 in directed cases of the bench after ``s18``,
-row R28 in run ``s20`` and row R29 in run ``s21``.
+row R28 in run ``s20``, row R29 in run ``s21``, row R30 in directed cases
+of the bench after ``s21`` and row R31 in the own checks of ``s21``.

@@ -135,9 +135,10 @@ flit that it would start in is at most flit ``MAX_FLITS`` of the packet. A
 sector transferred at edge ``t`` can join every such flit that the partition
 launches at ``t + 7`` or later, one edge before ``ret<M>_valid``, so a packet
 never ends while the next sector of its port has been in the partition for
-seven cycles. A sector transferred one to six
-cycles after the sector before it, on the same port, may or may not join
-that sector's packet. A packet that the next sector does not join ends with
+seven cycles. A stream, in which each sector is transferred one cycle
+after the sector before it and on the same port, packs as if the whole
+stream were queued. A sector transferred two to six cycles after the sector
+before it, on the same port, may or may not join that sector's packet. A packet that the next sector does not join ends with
 the flit that completes the previous sector. A sector that has started
 always completes in its packet, so a packet can exceed ``MAX_FLITS`` flits
 only by the flits that finish its last sector. Four raw sectors fill exactly
@@ -145,10 +146,12 @@ five flits, and the default ``MAX_FLITS`` of 10 holds eight raw sectors.
 
 Because ``xb_last`` is decided when a flit is built, the packer may hold a
 flit while the next sector of the flit's port is one stage short of the
-header queue, and may then wait for that sector's units. Holds and such
-waits delay a flit by at most two cycles in all. A flit that has waited for
-its lock or a credit is neither held nor kept waiting for a later sector's
-units.
+header queue, and may then wait for that sector's units. For the next
+sector of a stream, the flit is held and waits as the stream needs, until
+it has been in the packer for seven cycles, the wait of a lone sector
+behind a lock handover. For any other sector, holds and such waits delay a
+flit by at most two cycles in all, and a flit that has waited for its lock
+or a credit is neither held nor kept waiting for that sector's units.
 
 Partitions and ports can meet on one return port in any order. Flits of
 one packet are never interleaved with flits of another packet on the same
@@ -173,18 +176,23 @@ at which the output that it causes is launched.
      - Design
    * - sector transfer to its first flit at ``ret<M>_valid``
      - 14
-     - 8 alone and at most 10 with the lock held, 7 and 9 for a zero
-       sector, 10 from a free port, 14 from a port whose lock another idle
-       partition holds
+     - With the lock held, 8 alone, at most 10 with one more sector and
+       at most 11 followed by a stream, and 7 and 9 for a zero sector
+       with no stream behind it. From a free port, 10 alone or with one
+       more sector and at most 13 followed by a stream. From a port whose
+       lock another idle partition holds, 14.
    * - credit pulse at ``ret<M>_credit`` to the flit that uses it,
-       partition starved of credits
+       partition starved of credits, the flit waiting only for its credit
      - 5
      - 4
 
 The figures hold without contention, which means that no other partition
 requests the port and the return network has a free buffer, and whatever
-the slice sends next. A sector's first flit with the lock held comes later
-than alone only when the packer holds it for the next sector of its port.
+the slice sends next. A sector's first flit comes later than alone only
+when the packer holds it for the next sector of its port. A zero sector can
+wait for three more headers of its stream. A flit held for the next sector
+of its stream after its credit has come waits for the stream, not for the
+credit.
 
 Throughput
 ~~~~~~~~~~

@@ -106,17 +106,21 @@ prefetch registers waits, so no flit but the last of a packet has an empty
 slot. The prefetch registers hold three units per bank lane.
 
 A sector's header enters the head window one cycle before its units reach
-the prefetch registers. Each flit has a budget of two delay cycles, renewed
-when a flit leaves. A flit that ends where the next sector could start is
-held for a cycle while that next sector is the one pushed at the last edge,
-has the flit's port and no cycle is spent. A sector with units whose header
-entered the window at the last edge joins while at most one cycle is spent,
-and the flit waits for its units. A sector without units joins whatever is
-spent. Each cycle with a hold or such a wait spends one cycle of the
-budget, and a cycle in which the flit's port is not ready spends the whole
-budget. A stream of constant sectors offered every cycle on one port
-therefore packs two sectors to a flit, and so does a stream of zero
-sectors.
+the prefetch registers. A flit that ends where the next sector could start
+is held for a cycle while that next sector is the one pushed at the last
+edge and has the flit's port. A sector pushed one edge after the flit's
+newest sector is the next sector of a stream. For it the flit is held, and
+waits for its units, without cost until the flit has been pending for
+``STREAM_WAIT_LIMIT`` (seven) cycles, the wait of a lone sector behind a lock
+handover. For any other sector each flit has a budget of two delay cycles,
+renewed when a flit leaves. A hold needs an unspent budget and spends one
+cycle. A sector with units whose header entered the window at the last edge
+joins while at most one cycle is spent, and each cycle that the flit waits
+for its units spends one. A sector without units joins whatever is spent.
+A cycle in which the flit's port is not ready spends the whole budget. A
+stream offered every cycle on one port therefore packs as if it were
+queued, four zero sectors or two constant sectors to a flit, in packets of
+``MAX_FLITS`` flits.
 
 The packer keeps a lock state and a credit count for each return port.
 
@@ -501,17 +505,12 @@ release and the capture (review case R14). The counter's function is
 unchanged, ``make check-credit-equivalence`` proves it equal to the counter
 of ``s03``, and the list was renewed. Run ``s04`` is the first built from it.
 
-Two further changes followed from failing cases. The packer held a flit for
-a following sector of any port, and for up to three cycles once the wait
-for that sector's units was counted, which took a first flit to 15 to 17
-cycles behind a lock handover and a credit's use to 6 or 7 cycles. It now
-holds a flit only for the sector pushed at the last edge with the flit's
-port, within two delay cycles in all, and a flit that has waited for its
-port spends that budget at once. ``crp_regs`` loaded ``read_data`` at the
-accesses that a register-port reset repeats, while the port could still be
-sampling it. It now loads no read data from them up to the fall of their
-request (review cases R26 and R27). Run ``s20`` is the first built from
-these sources.
+Further changes followed from failing cases (review cases R26, R27 and
+R30). The packer holds a flit only for a sector of its own port, within the
+budget of section Packer or, for the next sector of a stream, within seven
+pending cycles. ``crp_regs`` loads no read data at the accesses that a
+register-port reset repeats, up to the fall of their request. Run ``s22`` is
+the first built from these sources.
 
 Results so far
 --------------
