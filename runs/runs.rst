@@ -518,13 +518,45 @@ figure that rests on the register file's typical-only model is an estimate.
      - 
      - 
      - 
+   * - ``b06``
+     - both
+     - zero and mixed streams and streams behind a sector, before and after
+       the stream repair of the packer
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``s22``
+     - both
+     - clean clone of ``22ed83f``; partition final, sign-off failed its die
+       area goal (8,109.8 um2) and the old zero stream check; top routed,
+       stopped in its first ECO round
+     - +34.6 (partition); -9.8 (top, routed)
+     - 0.0; -25.9 (top, routed)
+     - +4.5 (partition); +0.4 (top, routed)
+     - 
+     - 0 violations (partition)
+     - 8,109.8 (partition die)
+   * - ``s23``
+     - both
+     - clean clone of ``26f42c2``; SIGNOFF PASS for the partition, top at
+       its global route when recorded
+     - +39.2 (partition, sign-off), +45.6 (decision +56.1, tree), +7.8
+       (top, tree)
+     - 0.0
+     - +4.2 (partition, sign-off); +9.2 (top, tree)
+     - 
+     - 0 violations (partition)
+     - 8,092.7 (partition die)
 
 ``c01`` records each of the project's own checks failing on a bad input.
 The records are in this folder, one file a run, with the placement pictures
 ``crp_partition_place.png`` and ``crp_top_place.png`` of ``p03`` and ``t01``
-and the final layout pictures ``crp_partition_final.png`` of ``s20`` and
+and the final layout pictures ``crp_partition_final.png`` of ``s23`` and
 ``crp_top_final.png`` of ``s21``. ``signoff.csv`` holds the sign-off
-figures of ``s21``, whose partition is that of ``s20``.
+figures of the partition of ``s23`` and of the top of ``s21``.
 ``s21-paths.rst`` holds the worst paths of ``s21``, ``s16-paths.rst``
 those of ``s16`` and ``s09-paths.rst`` those of release 1.0, which
 ``scripts/path_excerpt.py`` generates from the sign-off reports.
