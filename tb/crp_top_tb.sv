@@ -56,6 +56,9 @@ module crp_top_tb;
   localparam int NO_SECTOR = 5;
   localparam int PAIR_LANES = 2;
   localparam int CREDIT_WAIT = 20;
+  localparam int STREAM_MIXED = 0;
+  localparam int STREAM_ZERO = 1;
+  localparam int STREAM_ZERO_CONSTANT = 2;
 
   typedef struct packed {
     logic [63:0] header;
@@ -86,11 +89,12 @@ module crp_top_tb;
   } pair_t;
 
   typedef struct packed {
+    int slice;
     int state;
     int first_class;
     int count;
     int gap;
-    bit zeros;
+    int pattern;
     int first_latency;
     int stream_latency;
   } stream_t;
@@ -1579,15 +1583,22 @@ module crp_top_tb;
     end
   endfunction
 
-  // every buffer of the two ports back in the block
-  task automatic wait_buffers(int port);
+  function automatic bit buffers_out(int port, int count);
+    for (int m = port; m < port + count; m++) begin
+      if (net_held[m] < net_depth[m]) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // every buffer of the two ports, or of one, back in the block
+  task automatic wait_buffers(int port, int count = 2);
     int waited;
     waited = 0;
-    while ((net_held[port] < net_depth[port] || net_held[port + 1] < net_depth[port + 1]) && waited < 40) begin
+    while (buffers_out(port, count) && waited < 40) begin
       cycles(1);
       waited++;
     end
-    if (waited >= 40) fail($sformatf("the network does not return its buffers on ports %0d and %0d", port, port + 1));
+    if (waited >= 40) fail($sformatf("the network does not return its buffers on ports %0d to %0d", port, port + count - 1));
   endtask
 
   // Lane L sends from slice L on ports 2L and 2L + 1. Slice L + 4 is the
@@ -1744,40 +1755,44 @@ module crp_top_tb;
 
   // A mixed stream runs through the five classes in turn from an offset set
   // by the gap, so that over the gaps every class follows every first class.
-  // A stream of zero sectors keeps a flit open longest.
+  // A stream of zero sectors keeps a flit open longest, and a constant
+  // sector at its end has units to wait for after a long lock wait.
   function automatic int stream_class(stream_t job, int index);
-    if (job.zeros) return 0;
-    return (job.gap + index) % 5;
+    case (job.pattern)
+      STREAM_ZERO: return 0;
+      STREAM_ZERO_CONSTANT: return index == job.count - 1 ? 1 : 0;
+      default: return (job.gap + index) % 5;
+    endcase
   endfunction
 
   function automatic string stream_text(stream_t job);
     string classes;
     classes = class_name(stream_class(job, 0));
     for (int j = 1; j < job.count; j++) classes = {classes, ", ", class_name(stream_class(job, j))};
-    return $sformatf("a %s sector, then %s (%s) from %s later", class_name(job.first_class), counted(job.count, "sector"),
-                     classes, counted(job.gap, "cycle"));
+    return $sformatf("slice %0d, a %s sector, then %s (%s) from %s later", job.slice, class_name(job.first_class),
+                     counted(job.count, "sector"), classes, counted(job.gap, "cycle"));
   endfunction
 
-  // Lane L sends from slice L on port 2L a first sector and then its stream,
-  // one sector per edge from gap edges after the first. Every sector's
-  // latency to its first flit is measured.
-  task automatic stream_in_lane(int lane, stream_t job, output stream_t result);
+  // Slice n sends a first sector and then its stream to the port, one
+  // sector per edge from gap edges after the first, and every sector's
+  // latency to its first flit is measured. In LOCK_OTHER the other slice's
+  // partition takes the port first.
+  task automatic send_stream(int n, int port, int other, stream_t job, output stream_t result);
     int ignored;
-    int port;
     int first;
     int waited;
     int classes [$];
     int ports [$];
     int gaps [$];
-    port = 2 * lane;
     result = job;
+    result.slice = n;
     result.first_latency = -1;
     result.stream_latency = -1;
     if (job.state == LOCK_OTHER) begin
-      send_pair(lane + 4, port, 3, port + 1, 3, 1, 1'b0, ignored);
+      send_pair(other, port, 3, port, 3, 1, 1'b0, ignored);
       cycles(4);
     end
-    wait_buffers(port);
+    wait_buffers(port, 1);
     classes = {job.first_class};
     ports = {port};
     for (int j = 0; j < job.count; j++) begin
@@ -1785,21 +1800,21 @@ module crp_top_tb;
       ports.push_back(port);
       gaps.push_back(j == 0 ? job.gap : 1);
     end
-    latency_log[lane].delete();
-    measure_all[lane] = 1'b1;
-    script_sectors(lane, classes, ports, gaps, first);
-    measure_all[lane] = 1'b0;
+    latency_log[n].delete();
+    measure_all[n] = 1'b1;
+    script_sectors(n, classes, ports, gaps, first);
+    measure_all[n] = 1'b0;
     waited = 0;
-    while (slice_busy(lane) && waited < 100) begin
+    while (slice_busy(n) && waited < 100) begin
       cycles(1);
       waited++;
     end
-    if (slice_busy(lane) || latency_log[lane].size() != job.count + 1) begin
+    if (slice_busy(n) || latency_log[n].size() != job.count + 1) begin
       fail($sformatf("sector streams, lock %s: %s not sent within 100 cycles", lock_name(job.state), stream_text(job)));
     end else begin
-      result.first_latency = latency_log[lane][0];
+      result.first_latency = latency_log[n][0];
       for (int j = 1; j <= job.count; j++) begin
-        if (latency_log[lane][j] > result.stream_latency) result.stream_latency = latency_log[lane][j];
+        if (latency_log[n][j] > result.stream_latency) result.stream_latency = latency_log[n][j];
       end
     end
     cycles(4);
@@ -1813,9 +1828,9 @@ module crp_top_tb;
     for (int first_class = 0; first_class < 5; first_class++) begin
       for (int count = 1; count <= 5; count++) begin
         for (int gap = 1; gap <= 7; gap++) begin
-          for (int zeros = 0; zeros < 2; zeros++) begin
-            stream_jobs.push_back('{state: state, first_class: first_class, count: count, gap: gap, zeros: zeros,
-                                    first_latency: -1, stream_latency: -1});
+          for (int pattern = STREAM_MIXED; pattern <= STREAM_ZERO_CONSTANT; pattern++) begin
+            stream_jobs.push_back('{slice: -1, state: state, first_class: first_class, count: count, gap: gap,
+                                    pattern: pattern, first_latency: -1, stream_latency: -1});
           end
         end
       end
@@ -1838,11 +1853,36 @@ module crp_top_tb;
       job[0] = stream_jobs[k];
       job[1] = stream_jobs[k + 1 < stream_jobs.size() ? k + 1 : k];
       fork
-        stream_in_lane(0, job[0], result[0]);
-        if (k + 1 < stream_jobs.size()) stream_in_lane(1, job[1], result[1]);
+        send_stream(0, 0, 4, job[0], result[0]);
+        if (k + 1 < stream_jobs.size()) send_stream(1, 2, 5, job[1], result[1]);
       join
       stream_results.push_back(result[0]);
       if (k + 1 < stream_jobs.size()) stream_results.push_back(result[1]);
+    end
+  endtask
+
+  // A stream's holds end seven cycles into a lock wait, which only streams
+  // from five to seven cycles after the first sector reach, so these cases
+  // run on every partition, four at a time, one on each port.
+  task automatic streams_on_every_partition();
+    stream_t job;
+    stream_t result [PORTS];
+    for (int first_class = 0; first_class < 5; first_class++) begin
+      for (int gap = 5; gap <= 7; gap++) begin
+        for (int pattern = STREAM_ZERO; pattern <= STREAM_ZERO_CONSTANT; pattern++) begin
+          job = '{slice: -1, state: LOCK_OTHER, first_class: first_class, count: pattern == STREAM_ZERO ? 4 : 2, gap: gap,
+                  pattern: pattern, first_latency: -1, stream_latency: -1};
+          for (int group = 0; group < 2; group++) begin
+            fork
+              send_stream(4 * group, 0, 4 - 4 * group, job, result[0]);
+              send_stream(4 * group + 1, 1, 5 - 4 * group, job, result[1]);
+              send_stream(4 * group + 2, 2, 6 - 4 * group, job, result[2]);
+              send_stream(4 * group + 3, 3, 7 - 4 * group, job, result[3]);
+            join
+            for (int m = 0; m < PORTS; m++) stream_results.push_back(result[m]);
+          end
+        end
+      end
     end
   endtask
 
@@ -1871,34 +1911,40 @@ module crp_top_tb;
     end
   endtask
 
-  // case d: slice 0 has a sector waiting on port 0 without a credit, and its
-  // next sector goes to port 0 or to port 1 lead cycles before the credit
-  task automatic credit_pair(int waiting_class, int next_class, int next_port, int lead, output int latency);
+  // case d: slice n has a sector waiting on port 0 without a credit, and its
+  // next sectors, one per edge, go to port 0 or to port 1 from lead cycles
+  // before the credit
+  task automatic credit_pair(int n, int waiting_class, int next_class, int next_port, int lead, int next_count,
+                             output int latency);
     int first;
     int samples;
     int waited;
+    int gaps [$];
     latency = -1;
     if (net_held[0] != 0) fail($sformatf("port 0 holds %0d credits before a credit probe", net_held[0]));
-    first = arrival_cycle[0].size();
-    class_script[0].delete();
-    port_script[0].delete();
-    class_script[0].push_back(waiting_class);
-    class_script[0].push_back(next_class);
-    port_script[0].push_back(0);
-    port_script[0].push_back(next_port);
-    start_source(0, SOURCE_GENERATED, 2, 0, 100, waiting_class, PORT_SCRIPT);
-    gap_script[0].push_back(CREDIT_WAIT);
-    source_start[0] = cycle + 2;
+    first = arrival_cycle[n].size();
+    class_script[n].delete();
+    port_script[n].delete();
+    class_script[n].push_back(waiting_class);
+    port_script[n].push_back(0);
+    repeat (next_count) begin
+      class_script[n].push_back(next_class);
+      port_script[n].push_back(next_port);
+      gaps.push_back(gaps.size() == 0 ? CREDIT_WAIT : 1);
+    end
+    start_source(n, SOURCE_GENERATED, 1 + next_count, 0, 100, waiting_class, PORT_SCRIPT);
+    gap_script[n] = gaps;
+    source_start[n] = cycle + 2;
     waited = 0;
-    while (arrival_cycle[0].size() <= first && waited < 20) begin
+    while (arrival_cycle[n].size() <= first && waited < 20) begin
       cycles(1);
       waited++;
     end
-    if (arrival_cycle[0].size() <= first) begin
-      fail("slice 0 does not take the sector that is to wait for a credit");
+    if (arrival_cycle[n].size() <= first) begin
+      fail($sformatf("slice %0d does not take the sector that is to wait for a credit", n));
       return;
     end
-    net_force_at[0] = arrival_cycle[0][first] + CREDIT_WAIT + lead;
+    net_force_at[0] = arrival_cycle[n][first] + CREDIT_WAIT + lead;
     samples = credit_latency_samples;
     waited = 0;
     while (credit_latency_samples == samples && waited < CREDIT_WAIT + 40) begin
@@ -1910,18 +1956,18 @@ module crp_top_tb;
       return;
     end
     latency = credit_latency_last[0];
-    if (arrival_cycle[0].size() < first + 2 || arrival_cycle[0][first + 1] != arrival_cycle[0][first] + CREDIT_WAIT) begin
-      fail($sformatf("slice 0 did not take its next sector %0d cycles before the credit pulse", lead));
+    if (arrival_cycle[n].size() < first + 2 || arrival_cycle[n][first + 1] != arrival_cycle[n][first] + CREDIT_WAIT) begin
+      fail($sformatf("slice %0d did not take its next sector %0d cycles before the credit pulse", n, lead));
     end
 
     // one credit at a time until port 0 is idle again
     waited = 0;
-    while ((slice_busy(0) || packet_open[0]) && waited < 200) begin
-      if (net_held[0] == 0 && net_extra[0] == 0 && (expected[0].size() > 0 || packet_open[0])) net_extra[0] = 1;
+    while ((slice_busy(n) || packet_open[0]) && waited < 200) begin
+      if (net_held[0] == 0 && net_extra[0] == 0 && (expected[n * PORTS].size() > 0 || packet_open[0])) net_extra[0] = 1;
       cycles(1);
       waited++;
     end
-    if (slice_busy(0) || packet_open[0]) fail("slice 0's sectors are not sent after the credit probe");
+    if (slice_busy(n) || packet_open[0]) fail($sformatf("slice %0d's sectors are not sent after the credit probe", n));
     cycles(4);
   endtask
 
@@ -1929,6 +1975,7 @@ module crp_top_tb;
     pair_t probe;
     int latency;
     int ignored;
+    int worst;
     for (int n = 0; n < SLICES; n++) stop_source(n);
     for (int m = 0; m < PORTS; m++) net_hold[m] = m == 0;
     core_reset(20);
@@ -1942,7 +1989,7 @@ module crp_top_tb;
     foreach (pair_jobs[k]) begin
       probe = pair_jobs[k];
       if (probe.second_class == NO_SECTOR) continue;
-      credit_pair(probe.first_class, probe.second_class, probe.other_port, probe.gap, latency);
+      credit_pair(0, probe.first_class, probe.second_class, probe.other_port, probe.gap, 1, latency);
       $display("case d, credit pulse at c: flit of a %s sector waiting on port 0 at c+%0d with a %s sector to port %0d at c-%0d",
                class_name(probe.first_class), latency, class_name(probe.second_class), probe.other_port, probe.gap);
       if (latency > 4) begin
@@ -1950,6 +1997,22 @@ module crp_top_tb;
                        class_name(probe.first_class), latency, class_name(probe.second_class), probe.other_port, probe.gap));
       end
     end
+
+    // Four zero sectors from lead cycles before the pulse find the waiting
+    // flit past its seven cycles, so none is held for, on every partition.
+    worst = -1;
+    for (int n = 0; n < SLICES; n++) begin
+      for (int lead = 0; lead <= 4; lead++) begin
+        credit_pair(n, 1, 0, 0, lead, 4, latency);
+        if (latency > worst) worst = latency;
+        if (latency < 0 || latency > 4) begin
+          fail($sformatf("case d, credit pulse at c: slice %0d's flit of a constant sector waiting on port 0 at c+%0d with four zero sectors to port 0 from c-%0d, after c+4",
+                         n, latency, lead));
+        end
+      end
+    end
+    $display("case d, credit pulse at c: flit of a constant sector waiting on port 0 at most at c+%0d with four zero sectors to port 0 from c-4 to c, on every partition",
+             worst);
 
     // The probes' pulses stood for buffers that the network did not have, so
     // it announces only its own buffers once port 0 has drained.
@@ -2098,6 +2161,96 @@ module crp_top_tb;
     end
   endtask
 
+  // Constant, delta8, constant and constant sectors to a held port, each two
+  // cycles after the one before. The third joins the flit with the delta8
+  // sector's last unit and waits a cycle for its own unit, which spends the
+  // flit's budget, so the flit is not held for the fourth and it leaves in
+  // a packet of its own.
+  task automatic spent_budget_quad(int n, int port);
+    int classes [$];
+    int ports [$];
+    int gaps [$];
+    int first;
+    int log_start;
+    int latency;
+    int shapes [$];
+    int expected [$];
+    bit matched;
+    string text;
+    classes = {1, 2, 1, 1};
+    ports = {port, port, port, port};
+    gaps = {2, 2, 2};
+    wait_buffers(port, 1);
+    log_start = packet_log[port].size();
+    latency_log[n].delete();
+    measure_all[n] = 1'b1;
+    script_sectors(n, classes, ports, gaps, first);
+    measure_all[n] = 1'b0;
+    wait_quiet(n, 60, "constant, delta8, constant and constant sectors");
+    latency = latency_log[n].size() > 0 ? latency_log[n][0] : -1;
+    text = "";
+    for (int k = log_start; k < packet_log[port].size(); k++) begin
+      if (packet_log[port][k].src != n) continue;
+      shapes.push_back(packet_log[port][k].flits);
+      shapes.push_back(packet_log[port][k].sectors);
+      shapes.push_back(packet_log[port][k].last_slots);
+      if (text != "") text = {text, ", "};
+      text = {text, $sformatf("%s with %s and %0d slots in the last", counted(packet_log[port][k].flits, "flit"),
+                              counted(packet_log[port][k].sectors, "sector"), packet_log[port][k].last_slots)};
+    end
+    expected = {2, 3, 3, 1, 1, 2};
+    matched = shapes.size() == expected.size();
+    foreach (expected[j]) if (matched && shapes[j] != expected[j]) matched = 1'b0;
+    $display("spent budget, lock held: constant, delta8, constant and constant sectors two cycles apart, first flit at t+%0d, packets of %s",
+             latency, text);
+    if (latency != 10 || !matched) begin
+      fail($sformatf("spent budget, lock held: constant, delta8, constant and constant sectors two cycles apart, first flit at t+%0d, packets of %s, expected t+10 and packets of 2 flits with 3 sectors and 3 slots in the last, 1 flit with 1 sector and 2 slots in the last",
+                     latency, text));
+    end
+  endtask
+
+  // With MAX_FLITS at 1 a raw sector's second flit ends its packet, so a
+  // sector close behind on the same port must not hold it. The packet's last
+  // flit leaves as it does with that sector on another port, on every
+  // partition.
+  task automatic check_limit_hold();
+    int classes [$];
+    int ports [$];
+    int gaps [$];
+    int first;
+    int log_start;
+    int k;
+    int ignored;
+    int finish [2];
+    int latest;
+    write_max_flits(1);
+    latest = -1;
+    for (int n = 0; n < SLICES; n++) begin
+      send_pair(n, 0, 3, 1, 3, 1, 1'b0, ignored);
+      cycles(4);
+      for (int gap = 1; gap <= 3; gap++) begin
+        for (int other = 0; other < 2; other++) begin
+          classes = {4, 0};
+          ports = {0, other};
+          gaps = {gap};
+          wait_buffers(0);
+          log_start = packet_log[0].size();
+          script_sectors(n, classes, ports, gaps, first);
+          wait_quiet(n, 60, "a raw sector and a zero sector with MAX_FLITS at 1");
+          k = packet_after(0, n, log_start);
+          finish[other] = k < 0 ? -1 : packet_log[0][k].last_cycle - first;
+        end
+        if (finish[0] > latest) latest = finish[0];
+        if (finish[0] < 0 || finish[0] != finish[1]) begin
+          fail($sformatf("MAX_FLITS 1, slice %0d: raw sector's last flit at t+%0d with a zero sector to its port %0d cycles later, not at t+%0d as with the zero sector on another port",
+                         n, finish[0], gap, finish[1]));
+        end
+      end
+    end
+    $display("MAX_FLITS 1: a raw sector's packet ends by t+%0d on every partition, with a zero sector 1 to 3 cycles later to its port as to another",
+             latest);
+    write_max_flits(10);
+  endtask
 
   // Sends the scripted sectors from slice n, each taken exactly its gap after
   // the one before, and returns the edge that takes the first.
@@ -2431,6 +2584,7 @@ module crp_top_tb;
     sweep_streams(LOCK_HELD);
     sweep_streams(LOCK_OTHER);
     sweep_streams(LOCK_FREE);
+    streams_on_every_partition();
     report_streams();
     if (measured_worst > worst) worst = measured_worst;
 
@@ -2451,6 +2605,7 @@ module crp_top_tb;
     packed_pair(0, 0, 1, 1, 1, 9, 1, 4);
     packed_pair(0, 0, 1, 1, 2, 10, 1, 4);
     packed_pair(0, 0, 4, 1, 2, 8, 2, 3);
+    spent_budget_quad(0, 0);
     if (measured_worst > worst) worst = measured_worst;
 
     // short bursts of small sectors, each sector within the target
@@ -2714,7 +2869,7 @@ module crp_top_tb;
     write_max_flits(2);
     cycles(150);
     drain();
-    write_max_flits(10);
+    check_limit_hold();
     check_counters("after the MAX_FLITS runs");
   endtask
 
