@@ -64,8 +64,18 @@ port to 13. The issue decision, the partition's critical path, read
 +87.3 ps at the tree stage and +72.9 ps at the final stage of ``s20``, and
 +56.1 ps and +42.2 ps at those of ``s23`` (``flow/issue_path.tcl``).
 
-``make test`` passed both levels' lock, design, bench, coverage and
-mutant checks with the new bench: 28 of 30 mutants and 15 of 20 control
-mutants caught in the partition. The streams use slices 0 and 1 on fixed
-ports, and a stream behind a flit that waited for its credit has no check
-of its own.
+The partition's sign-off in ``s23``, with the bench of ``5f2b4f9``, left
+seven mutants alive, three of them in the stream repair's budget logic.
+The bench then gained directed cases for them: a zero stream ending in a
+constant sector behind an idle owner, four zero sectors behind a flit that
+waits for a credit (the flit must leave at c+4), constant, delta8,
+constant and constant sectors two cycles apart (packets of three sectors
+and one), and a raw sector's packet with ``MAX_FLITS`` at 1 (its end at
+t+9). ``make test`` on ``6b0c4ba`` passed both levels' lock, design,
+bench, coverage and mutant checks. The partition's draw caught 29 of 30
+mutants and 15 of 20 in control logic, and the top's 29 of 30 and 19 of
+20. Mutants 90 and 107 of the partition (the hold's exemption from the
+budget, and the seven-cycle limit on a stream entry's unit wait) and 102
+of the top (the hold in the budget's charge) still survive, so the new
+cases do not reach them as sign-off's mutant runs drive them. The streams
+use slices 0 and 1 on fixed ports.

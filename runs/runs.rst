@@ -541,12 +541,12 @@ figure that rests on the register file's typical-only model is an estimate.
      - 8,109.8 (partition die)
    * - ``s23``
      - both
-     - clean clone of ``26f42c2``; SIGNOFF PASS for the partition, top at
-       its global route when recorded
-     - +39.2 (partition, sign-off), +45.6 (decision +56.1, tree), +7.8
-       (top, tree)
-     - 0.0
-     - +4.2 (partition, sign-off); +9.2 (top, tree)
+     - clean clone of ``26f42c2``; SIGNOFF PASS for the partition, top
+       routed, stopped in its first ECO round
+     - +39.2 (partition, sign-off), +45.6 (decision +56.1, tree); -24.6
+       (top, routed)
+     - 0.0; -24.6 (top, routed)
+     - +4.2 (partition, sign-off); -3.1 (top, routed)
      - 
      - 0 violations (partition)
      - 8,092.7 (partition die)

@@ -42,6 +42,16 @@ budget, and the seven-cycle limit on a stream entry's unit wait). The
 partition's final clock report gives a mean insertion of 213.6 ps at SS
 and 124.3 ps at FF.
 
-The top of ``s23`` was at its global route when this record was made. Its
-tree stage read +7.8 ps of setup at SS and +9.2 ps of hold at FF. The own
-checks of both levels have not run on this build.
+The top of ``s23`` read +7.8 ps of setup at SS and +9.2 ps of hold at FF
+after its tree stage and +7.0 ps and +9.8 ps at its global route. Its
+detailed route took 43.2 minutes, ended with 0 violations, and left::
+
+    5_eco_1_before: setup WNS -24.6 ps TNS -24.6 ps at SS, hold -3.1 ps at FF and -2.3 ps at SS, 8 design rule misses
+    eco: before balance, partitions on average +9.6 ps SS, +2.2 ps FF from the top's mean
+
+The worst setup path runs from ``u_reg_port.request_address[0]_reg`` to
+``u_regs.sector_count[79]_reg``. The partitions' registers stand from
+8.4 ps before to 32.1 ps after the top's mean at SS, which the first ECO
+round balances. The run was stopped in that round, with the top's routed
+database and parasitics kept in its build folder. The own checks of both
+levels have not run on this build.
