@@ -76,6 +76,12 @@ bench, coverage and mutant checks. The partition's draw caught 29 of 30
 mutants and 15 of 20 in control logic, and the top's 29 of 30 and 19 of
 20. Mutants 90 and 107 of the partition (the hold's exemption from the
 budget, and the seven-cycle limit on a stream entry's unit wait) and 102
-of the top (the hold in the budget's charge) still survive, so the new
-cases do not reach them as sign-off's mutant runs drive them. The streams
-use slices 0 and 1 on fixed ports.
+of the top (the hold in the budget's charge) still survive. Mutant 107
+changes only the stream term of the first window entry, which a stream
+entry does not seem to reach. Mutants 90, 92 and 102 change only the
+budget's bookkeeping, and the same faults put into copies of the packer
+changed no output over 6,912 sequences of four sectors or the latency
+run. Neither reading is proved. The full stream sweep uses slices 0 and 1
+on fixed ports, and the other partitions get only the streams behind an
+idle owner at gaps of 5 to 7 and behind a credit wait. The model writes
+the mixed stream's packing for ``MAX_FLITS`` 1 and 3 only.
