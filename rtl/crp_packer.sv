@@ -196,17 +196,18 @@ module crp_packer (
   // two cycles in all. A flit that has waited for its port spends the whole
   // budget, so the lock and credit latencies are never lengthened.
   // The next sector of a stream, pushed one edge after the sector before it,
-  // spends nothing, so a stream packs as if it were queued. Its holds and
-  // unit waits end once the flit has been pending for STREAM_WAIT_LIMIT
-  // cycles, which keeps the first flit within 14 cycles of its sector.
-  localparam int STREAM_WAIT_LIMIT = 7;
+  // spends nothing, so a stream packs as if it were queued.
+  // Every hold and unit wait ends once the flit or its oldest sector has
+  // been pending for WAIT_LIMIT cycles, the wait of a lone sector behind a
+  // lock handover, so no sector's first flit passes 14 cycles.
+  localparam int WAIT_LIMIT = 7;
 
   logic       delay_one;
   logic       delay_two;
   logic       fresh;
   logic       stream_entry;
-  logic [2:0] waited;
-  logic       stream_open;
+  logic [3:0] waited;
+  logic       wait_open;
   logic [3:0] fresh_entry;
   logic [3:0] excluded;
 
@@ -220,13 +221,14 @@ module crp_packer (
     end
   end
 
-  assign stream_open = waited < 3'(STREAM_WAIT_LIMIT);
+  assign wait_open = waited < 4'(WAIT_LIMIT);
 
   // The entry pushed two edges ago is the last one in the queue and has its
   // header in the window a cycle before its units reach the prefetch lanes.
   for (genvar k = 0; k < 4; k++) begin : g_fresh
     assign fresh_entry[k] = fresh & head_valid[k] & ~head_valid[k + 1];
-    assign excluded[k] = fresh_entry[k] & ~head_units[k][0] & (stream_entry ? ~stream_open : delay_two);
+    assign excluded[k] = fresh_entry[k] & ~head_units[k][0]
+      & (~wait_open | (~stream_entry & delay_two));
   end
 
   // sectors joining the flit
@@ -358,7 +360,8 @@ module crp_packer (
   // issue
   // A flit whose end depends on the sector pushed at the last edge waits for
   // it when that sector has the flit's port, and either follows the flit's
-  // newest sector by one edge or finds the budget unspent.
+  // newest sector by one edge or finds the budget unspent, while the flit
+  // can still wait.
   logic       imminent;
   logic [4:0] hold_if;
   logic [4:0] go_if;
@@ -368,7 +371,7 @@ module crp_packer (
   logic       issue;
 
   assign flit_port = packet_open ? packet_port : head_port[0];
-  assign imminent = head_more & (tail_port == flit_port) & (fresh ? stream_open : ~delay_one);
+  assign imminent = head_more & (tail_port == flit_port) & wait_open & (fresh | ~delay_one);
 
   always_comb begin
     for (int m = 0; m <= 4; m++) begin
@@ -567,17 +570,46 @@ module crp_packer (
     if (!rst_n) begin
       delay_one <= 1'b0;
       delay_two <= 1'b0;
-      waited <= 3'd0;
     end else if (issue || !pending) begin
       delay_one <= 1'b0;
       delay_two <= 1'b0;
-      waited <= 3'd0;
     end else begin
       delay_one <= delay_one | budget_hold | budget_wait | port_wait;
       delay_two <= delay_two | port_wait | (delay_one & budget_wait);
-      if (stream_open) begin
-        waited <= waited + 3'd1;
+    end
+  end
+
+  // pending time
+  // The count carries over a flit's issue to the sector that becomes the
+  // head, less one cycle for each sector popped before it, since sectors
+  // are pushed at most one an edge. It is exact for a stream and never
+  // short, so sectors that waited through an earlier flit's wait for its
+  // port are not held again. It saturates at 15.
+  logic [3:0] waited_next [5];
+
+  always_comb begin
+    for (int m = 0; m <= 4; m++) begin
+      if (!head_valid[m]) begin
+        waited_next[m] = 4'd0;
+      end else if (waited == 4'd15) begin
+        waited_next[m] = 4'd15;
+      end else begin
+        waited_next[m] = waited + 4'd1 - 4'(m);
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !pending) begin
+      waited <= 4'd0;
+    end else if (issue) begin
+      waited <= waited_next[0] & {4{joined[0]}}
+        | waited_next[1] & {4{joined[1]}}
+        | waited_next[2] & {4{joined[2]}}
+        | waited_next[3] & {4{joined[3]}}
+        | waited_next[4] & {4{joined[4]}};
+    end else if (waited != 4'd15) begin
+      waited <= waited + 4'd1;
     end
   end
 
@@ -591,6 +623,8 @@ module crp_packer (
       slot_count_consistent : assert (!issue || full == occupied[3]);
       issue_consistent : assert (issue == (occupied[0] & ~hold & units_ready
         & port_ready[flit_port]));
+      pending_time_bound : assert (!issue || (joined[4:1] & head_valid[4:1]
+        & {waited < 4'd4, waited < 4'd3, waited < 4'd2, waited < 4'd1}) == 4'b0);
     end
   end
 
