@@ -66,6 +66,7 @@ module crp_top_tb;
     logic [3:0] enable_old;
     logic [3:0] enable_new;
     logic measure;
+    int lock_state;
     int transfer_cycle;
     int order;
   } sector_t;
@@ -284,6 +285,10 @@ module crp_top_tb;
   int rate_window_sectors [SLICES];
   int sector_latency [SLICES];
   int latency_log [SLICES][$];
+  int measured_open [SLICES];
+  int measured_lock [SLICES];
+  int lock_worst [3];
+  int lock_sectors [3];
   int source_start [SLICES];
   int gap_script [SLICES][$];
 
@@ -309,6 +314,7 @@ module crp_top_tb;
   int sector_first_cycle [PORTS];
   packet_t packet_log [PORTS][$];
   int flit_total [PORTS];
+  int port_owner [PORTS];
 
   // exact comparison against the reference model's packing
   bit exact_on [SLICES];
@@ -667,7 +673,9 @@ module crp_top_tb;
     for (int n = 0; n < SLICES; n++) begin
       arrival_port[n].delete();
       arrival_cycle[n].delete();
+      measured_open[n] = 0;
     end
+    for (int m = 0; m < PORTS; m++) port_owner[m] = -1;
   endtask
 
   task automatic link_came_up();
@@ -747,6 +755,7 @@ module crp_top_tb;
     flit_count[m] = flit_count[m] + 32'd1;
     flit_total[m]++;
     owned_ports[m] = 1'b1;
+    port_owner[m] = int'(ret_src[m]);
 
     // network buffer and credit
     if (net_held[m] <= 0) begin
@@ -881,6 +890,9 @@ module crp_top_tb;
       sector_latency[packet_src[m]] = sector_first_cycle[m] - entry.transfer_cycle;
       latency_log[packet_src[m]].push_back(sector_latency[packet_src[m]]);
       if (sector_latency[packet_src[m]] > measured_worst) measured_worst = sector_latency[packet_src[m]];
+      if (sector_latency[packet_src[m]] > lock_worst[entry.lock_state]) lock_worst[entry.lock_state] = sector_latency[packet_src[m]];
+      lock_sectors[entry.lock_state]++;
+      measured_open[packet_src[m]]--;
     end
   endtask
 
@@ -995,11 +1007,23 @@ module crp_top_tb;
     end
     port = int'(slice_header[n][1:0]);
     if (trace) $display("%0d transfer slice %0d header %h data %h", cycle, n, slice_header[n], slice_data[n]);
+
+    // A measured sector counts under the lock state that its port's last
+    // flit shows at its transfer, or under that of the measured sectors
+    // still in flight before it, so a whole case keeps the state it began in.
+    if (pin_measure[n]) begin
+      if (measured_open[n] == 0) begin
+        measured_lock[n] = port_owner[port] < 0 ? LOCK_FREE : port_owner[port] == n ? LOCK_HELD : LOCK_OTHER;
+      end
+      measured_open[n]++;
+    end
+
     entry.header = slice_header[n];
     entry.data = slice_data[n];
     entry.enable_old = class_now;
     entry.enable_new = class_window ? class_pending : class_now;
     entry.measure = pin_measure[n];
+    entry.lock_state = measured_lock[n];
     entry.transfer_cycle = cycle;
     entry.order = arrival_port[n].size();
     arrival_port[n].push_back(port);
@@ -1911,6 +1935,154 @@ module crp_top_tb;
     end
   endtask
 
+  // A delta16 sector fills a flit of its own, so the zero sector one edge
+  // behind it starts the next flit. The later sectors come too late to join
+  // as a stream, or start a stream of their own.
+  function automatic string handover_text(int which);
+    case (which)
+      0: return "a delta16 sector at t, zero sectors at t+1 and t+9";
+      1: return "a delta16 sector at t, a zero sector at t+1 and a delta16 sector at t+9";
+      default: return "a delta16 sector at t, zero sectors at t+1, t+8 and t+9";
+    endcase
+  endfunction
+
+  // Slice n sends the sectors of one case to the port, and latency_log keeps
+  // each one's latency to its first flit. In LOCK_HELD slice n takes the lock
+  // first, in LOCK_OTHER the other slice's partition does.
+  task automatic handover_lane(int n, int port, int other, int state, int which);
+    int ignored;
+    int first;
+    int waited;
+    int classes [$];
+    int ports [$];
+    int gaps [$];
+    case (which)
+      0: begin
+        classes = {3, 0, 0};
+        gaps = {1, 8};
+      end
+      1: begin
+        classes = {3, 0, 3};
+        gaps = {1, 8};
+      end
+      default: begin
+        classes = {3, 0, 0, 0};
+        gaps = {1, 7, 1};
+      end
+    endcase
+    foreach (classes[j]) ports.push_back(port);
+    if (state != LOCK_FREE) begin
+      send_pair(state == LOCK_HELD ? n : other, port, 3, port, NO_SECTOR, 0, 1'b0, ignored);
+      cycles(4);
+    end
+    wait_buffers(port, 1);
+    latency_log[n].delete();
+    measure_all[n] = 1'b1;
+    script_sectors(n, classes, ports, gaps, first);
+    measure_all[n] = 1'b0;
+    waited = 0;
+    while (slice_busy(n) && waited < 100) begin
+      cycles(1);
+      waited++;
+    end
+    if (slice_busy(n) || latency_log[n].size() != classes.size()) begin
+      fail($sformatf("lock handover, lock %s: slice %0d does not send %s to port %0d within 100 cycles", lock_name(state), n,
+                     handover_text(which), port));
+    end
+    cycles(4);
+  endtask
+
+  // Behind a handover the flit of the sector of t+1 starts after its oldest
+  // sector has waited as long as the first, so one more hold for the later
+  // sectors would take it past 14 cycles. Each case runs on every partition
+  // and port, four slices at a time on different ports, and in LOCK_OTHER a
+  // slice of the other half is the idle owner.
+  task automatic handover_cases(int state);
+    int base;
+    int n;
+    int port;
+    int alone;
+    int first_low;
+    int first_high;
+    int next_worst;
+    int next_slice;
+    int next_port;
+    int every_worst;
+    int every_slice;
+    int every_port;
+    int next_late;
+    int every_late;
+    bit late;
+    string first_text;
+    alone = state == LOCK_HELD ? 8 : 10;
+    for (int which = 0; which < 3; which++) begin
+      first_low = 1000;
+      first_high = -1;
+      next_worst = -1;
+      next_slice = -1;
+      next_port = -1;
+      every_worst = -1;
+      every_slice = -1;
+      every_port = -1;
+      next_late = 0;
+      every_late = 0;
+      for (int round = 0; round < 2 * PORTS; round++) begin
+        if (state == LOCK_FREE) begin
+          core_reset(2);
+          cycles(12);
+        end
+        base = 4 * (round / PORTS);
+        fork
+          handover_lane(base, round % PORTS, (base + 4) % SLICES, state, which);
+          handover_lane(base + 1, (round + 1) % PORTS, (base + 5) % SLICES, state, which);
+          handover_lane(base + 2, (round + 2) % PORTS, (base + 6) % SLICES, state, which);
+          handover_lane(base + 3, (round + 3) % PORTS, (base + 7) % SLICES, state, which);
+        join
+
+        // worst sector of t+1 and worst sector of the case
+        for (int k = 0; k < PORTS; k++) begin
+          n = base + k;
+          port = (round + k) % PORTS;
+          if (latency_log[n].size() < 2) continue;
+          if (latency_log[n][0] < first_low) first_low = latency_log[n][0];
+          if (latency_log[n][0] > first_high) first_high = latency_log[n][0];
+          if (latency_log[n][1] > next_worst) begin
+            next_worst = latency_log[n][1];
+            next_slice = n;
+            next_port = port;
+          end
+          if (latency_log[n][1] > 14) next_late++;
+          late = 1'b0;
+          foreach (latency_log[n][j]) begin
+            if (latency_log[n][j] > 14) late = 1'b1;
+            if (latency_log[n][j] > every_worst) begin
+              every_worst = latency_log[n][j];
+              every_slice = n;
+              every_port = port;
+            end
+          end
+          if (late) every_late++;
+        end
+      end
+
+      first_text = first_low == first_high ? $sformatf("%0d", first_low) : $sformatf("%0d to %0d", first_low, first_high);
+      $display("lock handover, lock %s, %s, every partition and port: first sector at %s cycles, sector of t+1 at most %0d (slice %0d, port %0d), every sector at most %0d (slice %0d, port %0d)",
+               lock_name(state), handover_text(which), first_text, next_worst, next_slice, next_port, every_worst, every_slice,
+               every_port);
+      if (next_worst < 0 || next_worst > 14) begin
+        fail($sformatf("lock handover, lock %s, %s: the first flit of the sector of t+1 reaches port %0d from slice %0d %0d cycles after its transfer, above the target of 14, on %0d of %0d partition and port pairs",
+                       lock_name(state), handover_text(which), next_port, next_slice, next_worst, next_late, SLICES * PORTS));
+      end else if (every_worst > 14) begin
+        fail($sformatf("lock handover, lock %s, %s: the first flit of a sector reaches port %0d from slice %0d %0d cycles after its transfer, above the target of 14, on %0d of %0d partition and port pairs",
+                       lock_name(state), handover_text(which), every_port, every_slice, every_worst, every_late, SLICES * PORTS));
+      end
+      if (state != LOCK_OTHER && (first_low != alone || first_high != alone)) begin
+        fail($sformatf("lock handover, lock %s, %s: first sector at %s cycles, not at %0d as alone", lock_name(state),
+                       handover_text(which), first_text, alone));
+      end
+    end
+  endtask
+
   // case d: slice n has a sector waiting on port 0 without a credit, and its
   // next sectors, one per edge, go to port 0 or to port 1 from lead cycles
   // before the credit
@@ -2563,7 +2735,6 @@ module crp_top_tb;
     cycles(20);
 
     // sector to first flit from an idle port: lock not held, held, then held by another idle partition
-    measured_worst = 0;
     for (int k = 0; k < PORTS; k++) measure_one(k, k, 3, "lock not held");
     for (int k = 0; k < PORTS; k++) measure_one(k, k, 4, "lock held");
     for (int k = 0; k < PORTS; k++) measure_one(k + PORTS, k, 2, "lock held by an idle partition");
@@ -2573,20 +2744,22 @@ module crp_top_tb;
     sweep_pairs(LOCK_OTHER);
     sweep_pairs(LOCK_FREE);
     report_pairs();
-    worst = measured_worst;
     check_another_port();
     check_same_port();
     check_idle_owner();
     check_pair_bounds();
 
     // a sector and then a stream of one to five sectors to its port, in every lock state
-    measured_worst = 0;
     sweep_streams(LOCK_HELD);
     sweep_streams(LOCK_OTHER);
     sweep_streams(LOCK_FREE);
     streams_on_every_partition();
     report_streams();
-    if (measured_worst > worst) worst = measured_worst;
+
+    // a full flit and the sectors behind it, on every partition and port, in every lock state
+    handover_cases(LOCK_OTHER);
+    handover_cases(LOCK_HELD);
+    handover_cases(LOCK_FREE);
 
     // streams offered every cycle pack as if queued, slice 0 holding port 0 and no partition port 1
     core_reset(2);
@@ -2594,9 +2767,7 @@ module crp_top_tb;
     send_pair(0, 0, 0, 0, NO_SECTOR, 0, 1'b0, ignored);
     cycles(4);
     zero_stream(0, 0, 40, "held");
-    if (measured_worst > worst) worst = measured_worst;
     zero_stream(0, 1, 40, "free");
-    if (measured_worst > worst) worst = measured_worst;
     mixed_stream(0, MIXED_MF3, 3);
     mixed_stream(0, MIXED_MF1, 1);
     write_max_flits(10);
@@ -2606,7 +2777,6 @@ module crp_top_tb;
     packed_pair(0, 0, 1, 1, 2, 10, 1, 4);
     packed_pair(0, 0, 4, 1, 2, 8, 2, 3);
     spent_budget_quad(0, 0);
-    if (measured_worst > worst) worst = measured_worst;
 
     // short bursts of small sectors, each sector within the target
     measured_worst = 0;
@@ -2625,9 +2795,6 @@ module crp_top_tb;
     end
     $display("sector latency in short bursts of small sectors: at most %0d cycles", measured_worst);
     if (measured_worst > 14) fail($sformatf("sector latency %0d cycles in a short burst, above the target of 14", measured_worst));
-    if (measured_worst > worst) worst = measured_worst;
-    figure("sector_latency_cycles", worst);
-    if (worst > 14) fail($sformatf("sector latency %0d cycles, above the target of 14", worst));
 
     // credit to flit, every partition starved of credits
     for (int m = 0; m < PORTS; m++) net_hold[m] = 1'b1;
@@ -2651,6 +2818,15 @@ module crp_top_tb;
     drain();
     check_counters("after the latency probes");
     check_delay_budget_cases();
+
+    // worst first flit of every measured sector, by lock state
+    worst = -1;
+    for (int state = 0; state < 3; state++) if (lock_worst[state] > worst) worst = lock_worst[state];
+    $display("sector latency by lock state, every measured sector: lock %s at most %0d cycles over %0d sectors, lock %s at most %0d over %0d, lock %s at most %0d over %0d",
+             lock_name(LOCK_HELD), lock_worst[LOCK_HELD], lock_sectors[LOCK_HELD], lock_name(LOCK_FREE), lock_worst[LOCK_FREE],
+             lock_sectors[LOCK_FREE], lock_name(LOCK_OTHER), lock_worst[LOCK_OTHER], lock_sectors[LOCK_OTHER]);
+    figure("sector_latency_cycles", worst);
+    if (worst > 14) fail($sformatf("sector latency %0d cycles, above the target of 14", worst));
   endtask
 
   // A slice is backlogged when its header queue has refused it for a while,
@@ -3589,6 +3765,12 @@ module crp_top_tb;
       rate_window_sectors[n] = 0;
       sector_latency[n] = -1;
       source_start[n] = 0;
+      measured_open[n] = 0;
+      measured_lock[n] = LOCK_FREE;
+    end
+    for (int state = 0; state < 3; state++) begin
+      lock_worst[state] = -1;
+      lock_sectors[state] = 0;
     end
     ret_credit = 4'd0;
     reg_req = 1'b0;
@@ -3645,6 +3827,7 @@ module crp_top_tb;
       sector_first_cycle[m] = 0;
       flit_total[m] = 0;
       flit_count[m] = 32'd0;
+      port_owner[m] = -1;
       net_depth[m] = 16;
       net_turnaround[m] = 0;
       net_drain_pct[m] = 100;
