@@ -408,6 +408,33 @@ plan alone.
      - The rounds centre the clock once the mean is over 1.0 ps, and stop
        at 0.5 ps.
      - Run ``s22``
+   * - R32
+     - The packer renewed the delay budget and the stream allowance at
+       every flit. The flit after one that waited for a lock handover could
+       still be held, and wait for a sector's units, although its sectors
+       had waited through the same handover. Behind an idle owner, a
+       delta16 sector at t and zero sectors at t+1 and t+9 gave the sector
+       of t+1 its first flit after 15 cycles, and 16 with a delta16 sector
+       at t+9.
+     - high
+     - Every hold and unit wait ends once the flit or its oldest sector
+       has been pending for seven cycles. The pending count passes at each
+       issue to the new head sector, less one cycle for each sector popped
+       before it.
+     - ``latency`` (the three cases on every partition and port), run
+       ``b07``
+   * - R33
+     - The interface specification promised that a stream packs as if it
+       were queued, while the seven-cycle limit ends a packet before the
+       stream's next sector at a flit whose sectors waited for a lock
+       handover or a credit. Its latency table gave a figure for a sector
+       "followed by a stream" without saying which later sectors that
+       covers.
+     - low
+     - The stream rule states the exception, and the latency table gives
+       the figure with one more sector of the port and with more, at any
+       spacing.
+     - ``latency`` (worst over every measured sector), run ``b07``
 
 Rows S1 to S5 come from a second review of the revised lock and credit
 protocol, made in the same way, and row R11 is a case that the first review
@@ -418,4 +445,5 @@ the first run of release 1.0.1, row R21 in run ``e05``, row R22 in run
 ``e06``, row R23 in run ``e07``, row R24 in run ``s17``, row R25 in run
 ``s18``, rows R26 and R27 in directed cases of the bench after ``s18``,
 row R28 in run ``s20``, row R29 in run ``s21``, row R30 in directed cases
-of the bench after ``s21`` and row R31 in the own checks of ``s21``.
+of the bench after ``s21``, row R31 in the own checks of ``s21`` and rows
+R32 and R33 in directed cases of the bench after ``s23``.

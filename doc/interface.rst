@@ -137,21 +137,27 @@ launches at ``t + 7`` or later, one edge before ``ret<M>_valid``, so a packet
 never ends while the next sector of its port has been in the partition for
 seven cycles. A stream, in which each sector is transferred one cycle
 after the sector before it and on the same port, packs as if the whole
-stream were queued. A sector transferred two to six cycles after the sector
-before it, on the same port, may or may not join that sector's packet. A packet that the next sector does not join ends with
-the flit that completes the previous sector. A sector that has started
-always completes in its packet, so a packet can exceed ``MAX_FLITS`` flits
-only by the flits that finish its last sector. Four raw sectors fill exactly
+stream were queued, except that a packet may end before the next sector of
+a stream at a flit whose oldest sector waited for a lock handover or a
+credit. A sector transferred two to six cycles after the sector before it,
+on the same port, may or may not join that sector's packet. A packet that
+the next sector does not join ends with the flit that completes the
+previous sector. A sector that has started always completes in its packet,
+so a packet can exceed ``MAX_FLITS`` flits only by the flits that finish
+its last sector. Four raw sectors fill exactly
 five flits, and the default ``MAX_FLITS`` of 10 holds eight raw sectors.
 
 Because ``xb_last`` is decided when a flit is built, the packer may hold a
 flit while the next sector of the flit's port is one stage short of the
 header queue, and may then wait for that sector's units. For the next
-sector of a stream, the flit is held and waits as the stream needs, until
-it has been in the packer for seven cycles, the wait of a lone sector
-behind a lock handover. For any other sector, holds and such waits delay a
-flit by at most two cycles in all, and a flit that has waited for its lock
-or a credit is neither held nor kept waiting for that sector's units.
+sector of a stream, the flit is held and waits as the stream needs. For any
+other sector, holds and such waits delay a flit by at most two cycles in
+all, and a flit that has waited for its lock or a credit is neither held
+nor kept waiting for that sector's units. No flit is held or kept waiting
+once it has been pending for seven cycles or its oldest sector has been in
+the packer for seven cycles, the wait of a lone sector behind a lock
+handover. The oldest sector's wait includes the time it spent behind an
+earlier flit, also behind one that waited for a lock handover.
 
 Partitions and ports can meet on one return port in any order. Flits of
 one packet are never interleaved with flits of another packet on the same
@@ -176,11 +182,12 @@ at which the output that it causes is launched.
      - Design
    * - sector transfer to its first flit at ``ret<M>_valid``
      - 14
-     - With the lock held, 8 alone, at most 10 with one more sector and
-       at most 11 followed by a stream, and 7 and 9 for a zero sector
-       with no stream behind it. From a free port, 10 alone or with one
-       more sector and at most 13 followed by a stream. From a port whose
-       lock another idle partition holds, 14.
+     - With the lock held, 8 alone, at most 10 with one more sector of
+       its port and at most 11 with more, and 7 and 9 for a zero sector
+       alone and with one more. From a free port, 10 alone or with one
+       more sector and at most 13 with more. From a port whose lock
+       another idle partition holds, 14 for every sector that waits for
+       the handover.
    * - credit pulse at ``ret<M>_credit`` to the flit that uses it,
        partition starved of credits, the flit waiting only for its credit
      - 5
@@ -188,8 +195,9 @@ at which the output that it causes is launched.
 
 The figures hold without contention, which means that no other partition
 requests the port and the return network has a free buffer, and whatever
-the slice sends next. A sector's first flit comes later than alone only
-when the packer holds it for the next sector of its port. A zero sector can
+the slice sends next. The later sectors of the port count at any spacing.
+A sector's first flit comes later than alone only when the packer holds it
+for the next sector of its port. A zero sector can
 wait for three more headers of its stream. A flit held for the next sector
 of its stream after its credit has come waits for the stream, not for the
 credit.

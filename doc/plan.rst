@@ -110,17 +110,23 @@ the prefetch registers. A flit that ends where the next sector could start
 is held for a cycle while that next sector is the one pushed at the last
 edge and has the flit's port. A sector pushed one edge after the flit's
 newest sector is the next sector of a stream. For it the flit is held, and
-waits for its units, without cost until the flit has been pending for
-``STREAM_WAIT_LIMIT`` (seven) cycles, the wait of a lone sector behind a lock
-handover. For any other sector each flit has a budget of two delay cycles,
-renewed when a flit leaves. A hold needs an unspent budget and spends one
-cycle. A sector with units whose header entered the window at the last edge
+waits for its units, without cost. For any other sector each flit has a
+budget of two delay cycles, renewed when a flit leaves. A hold needs an
+unspent budget and spends one cycle. A sector with units whose header entered the window at the last edge
 joins while at most one cycle is spent, and each cycle that the flit waits
 for its units spends one. A sector without units joins whatever is spent.
-A cycle in which the flit's port is not ready spends the whole budget. A
-stream offered every cycle on one port therefore packs as if it were
-queued, four zero sectors or two constant sectors to a flit, in packets of
-``MAX_FLITS`` flits.
+A cycle in which the flit's port is not ready spends the whole budget.
+Every hold and unit wait ends once the flit or its oldest sector has been
+pending for ``WAIT_LIMIT`` (seven) cycles, the wait of a lone sector behind
+a lock handover. The pending count does not restart at a flit's issue. It
+passes to the sector that becomes the head, less one cycle for each sector
+popped before it, since sectors are pushed at most one an edge. The count
+is exact for a stream and never short, and it saturates at 15. A sector
+that waited through an earlier flit's wait for its lock therefore holds no
+later flit past 14 cycles. A stream offered every cycle on one port packs as if it were queued, four
+zero sectors or two constant sectors to a flit, in packets of
+``MAX_FLITS`` flits, except that its packet may end at a flit whose oldest
+sector waited for a lock handover or a credit.
 
 The packer keeps a lock state and a credit count for each return port.
 
@@ -506,11 +512,12 @@ unchanged, ``make check-credit-equivalence`` proves it equal to the counter
 of ``s03``, and the list was renewed. Run ``s04`` is the first built from it.
 
 Further changes followed from failing cases (review cases R26, R27 and
-R30). The packer holds a flit only for a sector of its own port, within the
-budget of section Packer or, for the next sector of a stream, within seven
-pending cycles. ``crp_regs`` loads no read data at the accesses that a
-register-port reset repeats, up to the fall of their request. Run ``s22`` is
-the first built from these sources.
+R30 and R32). The packer holds a flit only for a sector of its own port,
+within the budget of section Packer or, for the next sector of a stream,
+and only while the flit and its oldest sector have waited fewer than seven
+cycles. ``crp_regs`` loads no read data at the accesses that a
+register-port reset repeats, up to the fall of their request. Run ``s24``
+is the first built from these sources.
 
 Results so far
 --------------
