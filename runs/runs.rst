@@ -550,6 +550,16 @@ figure that rests on the register file's typical-only model is an estimate.
      - 
      - 0 violations (partition)
      - 8,092.7 (partition die)
+   * - ``b07``
+     - both
+     - sectors behind a lock handover, before and after the packer's
+       pending count carries over each issue
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 ``c01`` records each of the project's own checks failing on a bad input.
 The records are in this folder, one file a run, with the placement pictures
