@@ -560,13 +560,35 @@ figure that rests on the register file's typical-only model is an estimate.
      - 
      - 
      - 
+   * - ``s23``, resumed
+     - crp_top
+     - build folder of ``s23`` resumed on ``e3e1b22``; two routed ECO rounds, the partitions'
+       clock mean +2.5 ps at SS against 2.0 ps; stopped in the third
+       round's route
+     - +6.2 (top, round 2 routed)
+     - 0.0
+     - +8.6 (top, round 2 routed)
+     - 
+     - 0 misses (top, round 2 routed)
+     - 
+   * - ``s24``
+     - both
+     - clean clone of ``b32f52d``; SIGNOFF PASS for the partition, top
+       routed, stopped in its first ECO round
+     - +26.6 (partition, sign-off), +16.6 (decision +50.9, tree); -22.2
+       (top, routed)
+     - 0.0; -45.2 (top, routed)
+     - +7.0 (partition, sign-off); -5.1 (top, routed)
+     - 
+     - 0 violations (partition)
+     - 8,089.4 (partition die)
 
 ``c01`` records each of the project's own checks failing on a bad input.
 The records are in this folder, one file a run, with the placement pictures
 ``crp_partition_place.png`` and ``crp_top_place.png`` of ``p03`` and ``t01``
-and the final layout pictures ``crp_partition_final.png`` of ``s23`` and
+and the final layout pictures ``crp_partition_final.png`` of ``s24`` and
 ``crp_top_final.png`` of ``s21``. ``signoff.csv`` holds the sign-off
-figures of the partition of ``s23`` and of the top of ``s21``.
+figures of the partition of ``s24`` and of the top of ``s21``.
 ``s21-paths.rst`` holds the worst paths of ``s21``, ``s16-paths.rst``
 those of ``s16`` and ``s09-paths.rst`` those of release 1.0, which
 ``scripts/path_excerpt.py`` generates from the sign-off reports.
