@@ -54,11 +54,25 @@ partition to -0.3 ps but took the mean to +3.6 ps at SS and -1.5 ps at FF,
 with ``u_part4`` still at -9.1 ps. The run was stopped in that round's
 route.
 
+A trial session on the database of round 2, outside the flow, ran the
+centring with three sweeps and with BUFx2 and BUFx3 added to the taps'
+sizes (``balance_centre_sweeps`` 3). In its first sweep the score stayed
+over 1,000. In the second, after ``u_part4``'s and ``u_part6``'s chains
+had moved to BUFx2, every partition came within 9 ps and the mean was
+scored at last::
+
+    eco: centring, clkbuf_balance_117592 of u_part4/clk on BUFx2_ASAP7_75t_L, partitions on average 1009.2 ps from the top's mean at the worse corner
+    eco: centring, the top's 8 chains, last buffers on BUFx2_ASAP7_75t_L, partitions on average 3.3 ps from the top's mean at the worse corner
+
+The trial had run 87 minutes on a loaded machine when it was stopped, so
+its final mean and the effect of a route after it are not known.
+
 What is open
 ------------
 
 The layer stage, the top's sign-off and the own checks did not run on
-this build. The chains of the first round need a measure of the route's
-shift before they are chosen, or the later rounds need the first round's
-chain step on the extracted wires when a partition stands outside 9 ps.
-Neither is in the flow yet.
+this build. The trial suggests more sweeps and smaller taps for the later
+rounds, at the cost of their run time. Otherwise the chains of the first
+round need a measure of the route's shift before they are chosen, or the
+later rounds need the first round's chain step on the extracted wires when
+a partition stands outside 9 ps. None of these is in the flow yet.
