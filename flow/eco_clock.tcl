@@ -522,11 +522,21 @@ proc report_worst_offset {} {
 # and 1.9 times in RVT, so each size is tried in all three flavours, which
 # lets a round move the two corners by different amounts.
 proc centre_score {} {
-  global partition_pins inner partition_clock_tolerance balance_centre_limit
-  set worst [tcl::mathfunc::max {*}[lmap offset [partition_offsets $partition_pins $inner] {worse $offset}]]
-  set mean [worst_mean_offset]
+  global partition_pins inner partition_clock_tolerance balance_centre_limit corners centre_slew_misses
+  set offsets [partition_offsets $partition_pins $inner]
+  set worst [tcl::mathfunc::max {*}[lmap offset $offsets {worse $offset}]]
+  set means {}
+  foreach corner $corners {
+    dict set means $corner [expr {[tcl::mathop::+ {*}[lmap offset $offsets {dict get $offset $corner}]] / [llength $offsets]}]
+  }
+  set mean [worse $means]
   if {$worst > $partition_clock_tolerance - $balance_centre_limit} {
     set mean [expr {1000.0 + $worst}]
+  }
+  # A small tap can break the slew limit at its partition pin, which no
+  # later step of the round mends on a clock net.
+  if {[sta::max_slew_violation_count] > $centre_slew_misses} {
+    set mean [expr {2000.0 + $worst}]
   }
   return [list $mean $worst]
 }
@@ -610,7 +620,9 @@ proc chain_buffers {driver} {
 }
 
 proc centre_clock {} {
-  global block partition_pins inner fine_delay_buffers balance_tap_sizes balance_centre_limit balance_centre_sweeps
+  global block partition_pins inner fine_delay_buffers balance_centre_tap_sizes balance_centre_limit balance_centre_sweeps
+  global centre_slew_misses
+  set centre_slew_misses [sta::max_slew_violation_count]
   set top_drivers {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -640,14 +652,12 @@ proc centre_clock {} {
       lappend knobs [list size $label [list $driver] $fine_delay_buffers]
       lappend knobs [list flavour "the chain of [get_full_name $pin]" [chain_buffers $driver] {}]
     } else {
-      lappend knobs [list size $label [list $driver] $balance_tap_sizes]
+      lappend knobs [list size $label [list $driver] $balance_centre_tap_sizes]
     }
   }
-  for {set sweep 1} {$sweep <= $balance_centre_sweeps} {incr sweep} {
+  set score [centre_score]
+  for {set sweep 1} {$sweep <= $balance_centre_sweeps && [lindex $score 0] > $balance_centre_limit / 2.0} {incr sweep} {
     foreach knob $knobs {
-      if {[worst_mean_offset] <= $balance_centre_limit / 2.0} {
-        break
-      }
       lassign $knob kind label drivers sizes
       if {$kind eq "size"} {
         lassign [size_knob $drivers $sizes] choice score
@@ -655,8 +665,11 @@ proc centre_clock {} {
         lassign [flavour_knob $drivers] choice score
       }
       if {$choice ne ""} {
-        puts [format "eco: centring, %s on %s, partitions on average %.1f ps from the top's mean at the worse corner" \
-          $label $choice [lindex $score 0]]
+        puts [format "eco: centring sweep %d, %s on %s, partitions on average %.1f ps from the top's mean at the worse corner" \
+          $sweep $label $choice [lindex $score 0]]
+      }
+      if {[lindex $score 0] <= $balance_centre_limit / 2.0} {
+        break
       }
     }
   }

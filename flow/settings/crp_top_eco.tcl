@@ -24,8 +24,12 @@ set balance_tap_sizes {BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BU
 # 1.7 ps later in s21, which took the mean at SS from +1.5 to +2.3 ps against
 # the check's 2 ps.
 set balance_centre_limit 1.0
-# A second sweep gained nothing in trials on the build of s09.
-set balance_centre_sweeps 1
+# After the first round's route of s23 the partitions spread over 18.1 ps at
+# FF, and one sweep over taps of BUFx4 and up could not bring the early ones
+# within the tolerance less the centring limit. A trial on that round's
+# database did so in its second sweep with BUFx2 and BUFx3 taps as well.
+set balance_centre_sweeps 3
+set balance_centre_tap_sizes [concat {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L} $balance_tap_sizes]
 
 # changed nets timed from their placement estimate
 # Each pass estimates the nets that the repair changed and repairs again.
