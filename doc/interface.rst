@@ -138,8 +138,9 @@ never ends while the next sector of its port has been in the partition for
 seven cycles. A stream, in which each sector is transferred one cycle
 after the sector before it and on the same port, packs as if the whole
 stream were queued, except that a packet may end before the next sector of
-a stream at a flit whose oldest sector waited for a lock handover or a
-credit. A sector transferred two to six cycles after the sector before it,
+a stream at a flit that has been pending, or whose oldest sector has been
+in the packer, for seven cycles. In a stream only a wait for a lock
+handover or a credit brings a flit to that age. A sector transferred two to six cycles after the sector before it,
 on the same port, may or may not join that sector's packet. A packet that
 the next sector does not join ends with the flit that completes the
 previous sector. A sector that has started always completes in its packet,
