@@ -582,6 +582,16 @@ figure that rests on the register file's typical-only model is an estimate.
      - 
      - 0 violations (partition)
      - 8,089.4 (partition die)
+   * - ``b08``
+     - both
+     - bench cases for the packer mutants that outlived the bench;
+       survivors 2, 105, 107 (partition) and 22 (top)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 ``c01`` records each of the project's own checks failing on a bad input.
 The records are in this folder, one file a run, with the placement pictures

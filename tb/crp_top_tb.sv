@@ -2712,11 +2712,256 @@ module crp_top_tb;
     net_hold[0] = 1'b0;
   endtask
 
+  // the packets of slice n on port m from the given entry of the packet log,
+  // each as its flits, its sectors and the slots of its last flit
+  function automatic string packet_shapes(int m, int n, int from, ref int shapes [$]);
+    string text;
+    text = "";
+    shapes.delete();
+    for (int k = from; k < packet_log[m].size(); k++) begin
+      if (packet_log[m][k].src != n) continue;
+      shapes.push_back(packet_log[m][k].flits);
+      shapes.push_back(packet_log[m][k].sectors);
+      shapes.push_back(packet_log[m][k].last_slots);
+      if (text != "") text = {text, ", "};
+      text = {text, $sformatf("%s with %s and %s in the last", counted(packet_log[m][k].flits, "flit"),
+                              counted(packet_log[m][k].sectors, "sector"), counted(packet_log[m][k].last_slots, "slot"))};
+    end
+    if (text == "") text = "none";
+    return text;
+  endfunction
+
+  function automatic bit shapes_match(int shapes [$], int expected [$]);
+    if (shapes.size() != expected.size()) return 1'b0;
+    foreach (expected[j]) if (shapes[j] != expected[j]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // A raw sector at t leaves its last unit for a second flit. That flit is
+  // held for the zero sector of t+3, which is no stream's next sector, so the
+  // hold spends budget. It is then held for the constant sector of t+4 and
+  // waits for its unit, both free since that sector follows the zero sector
+  // by one edge. The zero sector of t+6 comes two edges after the constant
+  // sector, and a hold needs an unspent budget, so the flit leaves at t+12
+  // as the last of its packet and the zero sector goes in a packet of its own.
+  task automatic spent_hold_lane(int n, int port, output int finish, output string text, output bit matched);
+    int ignored;
+    int classes [$];
+    int ports [$];
+    int gaps [$];
+    int shapes [$];
+    int first;
+    int log_start;
+    int k;
+    send_pair(n, port, 3, port, NO_SECTOR, 0, 1'b0, ignored);
+    cycles(4);
+    wait_buffers(port, 1);
+    classes = {4, 0, 1, 0};
+    ports = {port, port, port, port};
+    gaps = {3, 1, 2};
+    log_start = packet_log[port].size();
+    script_sectors(n, classes, ports, gaps, first);
+    wait_quiet(n, 60, "raw, zero, constant and zero sectors to a held port");
+    text = packet_shapes(port, n, log_start, shapes);
+    k = packet_after(port, n, log_start);
+    finish = k < 0 ? -1 : packet_log[port][k].last_cycle - first;
+    matched = finish == 12 && shapes_match(shapes, '{2, 3, 4, 1, 1, 1});
+  endtask
+
+  // every partition, four at a time, each on a port that it holds
+  task automatic check_spent_hold();
+    int finish [PORTS];
+    string text [PORTS];
+    bit matched [PORTS];
+    int n;
+    for (int group = 0; group < 2; group++) begin
+      fork
+        spent_hold_lane(4 * group, 0, finish[0], text[0], matched[0]);
+        spent_hold_lane(4 * group + 1, 1, finish[1], text[1], matched[1]);
+        spent_hold_lane(4 * group + 2, 2, finish[2], text[2], matched[2]);
+        spent_hold_lane(4 * group + 3, 3, finish[3], text[3], matched[3]);
+      join
+      for (int m = 0; m < PORTS; m++) begin
+        n = 4 * group + m;
+        $display("spent hold, lock held: slice %0d, raw sector at t, zero at t+3, constant at t+4 and zero at t+6 to port %0d: packets of %s, the first ending at t+%0d",
+                 n, m, text[m], finish[m]);
+        if (!matched[m]) begin
+          fail($sformatf("spent hold, lock held: slice %0d, raw sector at t, zero at t+3, constant at t+4 and zero at t+6 to port %0d leave as packets of %s, the first ending at t+%0d, expected the first ending at t+12 with 2 flits, 3 sectors and 4 slots in the last, since the hold for the zero sector of t+3 spent the budget, and then 1 flit with the zero sector of t+6",
+                         n, m, text[m], finish[m]));
+        end
+      end
+    end
+  endtask
+
+  // Zero sectors at t, t+1 and t+2 and a sector with units at t+3 go to a
+  // free port. The first flit waits only for the lock, which spends its
+  // budget, and is built when the fourth sector's header has just entered
+  // the head window. That sector is the next sector of a stream, and a free
+  // port's grant is no lock handover, so the stream packs as if queued.
+  task automatic free_stream_lane(int n, int port, int last_class, output string text, output bit matched);
+    int classes [$];
+    int ports [$];
+    int gaps [$];
+    int shapes [$];
+    int first;
+    int log_start;
+    classes = {0, 0, 0, last_class};
+    ports = {port, port, port, port};
+    gaps = {1, 1, 1};
+    log_start = packet_log[port].size();
+    script_sectors(n, classes, ports, gaps, first);
+    wait_quiet(n, 60, "a stream of zero sectors and a sector with units to a free port");
+    text = packet_shapes(port, n, log_start, shapes);
+    matched = shapes_match(shapes, '{2, 4, last_class});
+  endtask
+
+  // every partition, four at a time after a core reset, each on its own port
+  task automatic check_free_stream();
+    string text [PORTS];
+    bit matched [PORTS];
+    int n;
+    for (int last_class = 1; last_class <= 4; last_class++) begin
+      for (int group = 0; group < 2; group++) begin
+        core_reset(2);
+        cycles(12);
+        fork
+          free_stream_lane(4 * group, 0, last_class, text[0], matched[0]);
+          free_stream_lane(4 * group + 1, 1, last_class, text[1], matched[1]);
+          free_stream_lane(4 * group + 2, 2, last_class, text[2], matched[2]);
+          free_stream_lane(4 * group + 3, 3, last_class, text[3], matched[3]);
+        join
+        for (int m = 0; m < PORTS; m++) begin
+          n = 4 * group + m;
+          if (!matched[m]) begin
+            fail($sformatf("stream from a free port: slice %0d, zero sectors at t, t+1 and t+2 and a %s sector at t+3 to port %0d leave as packets of %s, expected one packet of 2 flits with 4 sectors and %s in the last, as if queued",
+                           n, class_name(last_class), m, text[m], counted(last_class, "slot")));
+          end
+        end
+      end
+      $display("stream from a free port: zero sectors at t, t+1 and t+2 and a %s sector at t+3, every partition: %s",
+               class_name(last_class), text[0]);
+    end
+  endtask
+
+  // Zero sectors at t, t+1 and t+2 wait for a credit, and a sector with
+  // units follows at t+4, lead cycles before the credit pulse at c, so the
+  // flit leaves at c+4. With a lead of 3 the sector's header entered the
+  // head window at the last edge when that flit is built, and the wait for
+  // the credit has spent the whole budget, so it does not join. With a lead
+  // of 2 it is not yet in the window, and with a lead of 4 it has been in
+  // the partition for seven cycles when the flit leaves and must join.
+  task automatic credit_units_lane(int n, int port, int last_class, int lead, output string text, output int start,
+                                   output bit matched);
+    int classes [$];
+    int ports [$];
+    int gaps [$];
+    int shapes [$];
+    int expected [$];
+    int first;
+    int log_start;
+    int pulse;
+    int waited;
+    int k;
+    int slots;
+    text = "none";
+    start = -1;
+    matched = 1'b0;
+    if (net_held[port] != 0) fail($sformatf("port %0d holds %0d credits before a credit probe", port, net_held[port]));
+    classes = {0, 0, 0, last_class};
+    ports = {port, port, port, port};
+    gaps = {1, 1, 2};
+    log_start = packet_log[port].size();
+    first = arrival_cycle[n].size();
+    class_script[n] = classes;
+    port_script[n] = ports;
+    start_source(n, SOURCE_GENERATED, classes.size(), port, 100, 0, PORT_SCRIPT);
+    gap_script[n] = gaps;
+    source_start[n] = cycle + 2;
+    waited = 0;
+    while (arrival_cycle[n].size() <= first && waited < 20) begin
+      cycles(1);
+      waited++;
+    end
+    if (arrival_cycle[n].size() <= first) begin
+      fail($sformatf("slice %0d does not take the zero sectors that are to wait for a credit", n));
+      return;
+    end
+    pulse = arrival_cycle[n][first] + 4 + lead;
+    net_force_at[port] = pulse;
+
+    // one credit at a time once the pulse is used, until the port is idle
+    waited = 0;
+    while ((arrival_cycle[n].size() < first + 4 || slice_busy(n) || packet_open[port]) && waited < 120) begin
+      if (cycle > pulse && net_held[port] == 0 && net_extra[port] == 0) net_extra[port] = 1;
+      cycles(1);
+      waited++;
+    end
+    if (slice_busy(n) || packet_open[port]) fail($sformatf("slice %0d's sectors are not sent after the credit probe on port %0d", n, port));
+    if (arrival_cycle[n].size() < first + 4 || arrival_cycle[n][first + 3] != arrival_cycle[n][first] + 4) begin
+      fail($sformatf("slice %0d did not take its %s sector 4 cycles after the first zero sector", n, class_name(last_class)));
+      return;
+    end
+    cycles(4);
+
+    text = packet_shapes(port, n, log_start, shapes);
+    k = packet_after(port, n, log_start);
+    start = k < 0 ? -1 : packet_log[port][k].first_cycle - pulse;
+    slots = 1 + last_class;
+    if (lead >= 4) expected = {2, 4, last_class};
+    else expected = {1, 3, 3, (slots + 3) / 4, 1, slots - 4 * ((slots - 1) / 4)};
+    matched = start == 4 && shapes_match(shapes, expected);
+  endtask
+
+  // every partition, four at a time, each starved of credits on its own port
+  task automatic check_credit_units();
+    string text [PORTS];
+    int start [PORTS];
+    bit matched [PORTS];
+    int n;
+    string outcome;
+    for (int m = 0; m < PORTS; m++) net_hold[m] = 1'b1;
+    for (int group = 0; group < 2; group++) begin
+      core_reset(20);
+      cycles(12);
+      for (int last_class = 1; last_class <= 4; last_class++) begin
+        for (int lead = 2; lead <= 4; lead++) begin
+          fork
+            credit_units_lane(4 * group, 0, last_class, lead, text[0], start[0], matched[0]);
+            credit_units_lane(4 * group + 1, 1, last_class, lead, text[1], start[1], matched[1]);
+            credit_units_lane(4 * group + 2, 2, last_class, lead, text[2], start[2], matched[2]);
+            credit_units_lane(4 * group + 3, 3, last_class, lead, text[3], start[3], matched[3]);
+          join
+          outcome = lead >= 4 ? $sformatf("one packet of 2 flits with 4 sectors and %s in the last", counted(last_class, "slot"))
+                              : "a packet of 1 flit with the 3 zero sectors, then the other sector in a packet of its own";
+          for (int m = 0; m < PORTS; m++) begin
+            n = 4 * group + m;
+            if (group == 0 && m == 0) begin
+              $display("credit pulse at c: zero sectors at c-%0d to c-%0d waiting, a %s sector at c-%0d: first flit at c+%0d, packets of %s",
+                       lead + 4, lead + 2, class_name(last_class), lead, start[m], text[m]);
+            end
+            if (!matched[m]) begin
+              fail($sformatf("credit pulse at c: slice %0d's zero sectors at c-%0d to c-%0d waiting on port %0d and a %s sector at c-%0d leave from c+%0d as packets of %s, expected the first flit at c+4 and %s",
+                             n, lead + 4, lead + 2, m, class_name(last_class), lead, start[m], text[m], outcome));
+            end
+          end
+        end
+      end
+    end
+    cycles(8);
+    for (int m = 0; m < PORTS; m++) begin
+      net_to_send[m] = net_depth[m] - net_held[m] - net_release[m].size();
+      net_hold[m] = 1'b0;
+    end
+  endtask
+
   task automatic check_delay_budget_cases();
     check_queue_of_eight();
     check_hold_behind_other_port();
     check_zero_after_lock_wait();
     check_zero_after_credit_wait();
+    check_spent_hold();
+    check_free_stream();
+    check_credit_units();
     drain();
   endtask
 
