@@ -403,25 +403,12 @@ foreach net [$block getNets] {
     dict set rerouted [$net getName] $net
   }
 }
-# A clock net routed again loses the tree's non-default rule. With the wires
-# around it in place, the router could not meet the rule's double spacing at
-# the clock buffers' pins beside the rails, and the first round of s25 ended
-# with 64 such markers on M1 and M2 after 60 passes.
-proc unroute {net} {
-  global ndr_cleared
+dict for {name net} $rerouted {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-    incr ndr_cleared
-  }
 }
-set ndr_cleared 0
-dict for {name net} $rerouted {
-  unroute $net
-}
-puts "eco: [llength $moved] cells placed or moved, [dict size $neighbours] beside them, [dict size $rerouted] nets routed again, $ndr_cleared of them without their non-default rule"
+puts "eco: [llength $moved] cells placed or moved, [dict size $neighbours] beside them, [dict size $rerouted] nets routed again"
 global_route -end_incremental -congestion_report_file $build/reports/${eco_stage}_congestion.rpt
 set start [clock seconds]
 
@@ -551,7 +538,7 @@ for {set attempt 1} {1} {incr attempt} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        unroute $net
+        odb::dbWire_destroy [$net getWire]
       }
     }
     puts "eco: $pin has no access point, the wires of its cell are removed"
