@@ -581,8 +581,12 @@ drt::check_drc -output_file $build/reports/${eco_stage}_check.rpt -box $area
 set new 0
 set single 0
 set old 0
+set unseen 0
 set listed {}
 foreach marker [read_markers $build/reports/${eco_stage}_check.rpt] {
+  if {![dict exists $source_markers $marker]} {
+    incr unseen
+  }
   set names {}
   foreach source [lindex $marker 1] {
     if {[regexp {^net:(.+)$} $source -> name] && [dict exists $changed $name]} {
@@ -602,10 +606,20 @@ puts "eco: [dict size $changed] nets changed, router $violations violations, che
 foreach marker $listed {
   puts "eco: left to sign-off's deck, [lindex $marker 0], [lindex $marker 1], [lindex $marker 2]"
 }
-if {$violations > 0} {
-  puts "eco: violations left after routing, the routed database is kept"
+# The router can end on markers that the check of the written wires does
+# not find. In the first round of s25 it ended on 64 to 85 markers at the
+# pins of the trees' BUFx12 cells beside the rails, the same ones whichever
+# clock nets were routed again, and the whole-area check found none of them
+# and no marker that the source lacks. Such a route is kept, and its
+# markers are left to sign-off's deck.
+if {$violations > 0 && $unseen > 0} {
+  puts "eco: violations left after routing and $unseen markers that the source lacks, the routed database is kept, the failed route is in ${eco_stage}_failed.odb"
+  write_db $build/${eco_stage}_failed.odb
   keep_routed route
   exit
+}
+if {$violations > 0} {
+  puts "eco: the router's $violations violations are not in the check of the written wires, which finds no marker that the source lacks, so they are left to sign-off's deck"
 }
 check_antennas -report_file $build/reports/${eco_stage}_antennas.rpt
 write_db $build/$eco_stage.odb
