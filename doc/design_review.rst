@@ -435,6 +435,17 @@ plan alone.
        the figure with one more sector of the port and with more, at any
        spacing.
      - ``latency`` (worst over every measured sector), run ``b07``
+   * - R34
+     - An ECO round kept its source whenever the router ended with
+       markers. In the first round of ``s25`` the router ended three times
+       on 64 to 85 markers at the clock trees' BUFx12 pins beside the
+       rails, which the check of the written wires did not find, and the
+       top's clock stayed 11.0 ps off balance at SS.
+     - medium
+     - A round keeps such a route when the check of its written wires
+       finds no marker that the source lacks, and leaves the router's
+       markers to sign-off's DRC deck.
+     - Run ``s25``, first round; DRC at sign-off
 
 Rows S1 to S5 come from a second review of the revised lock and credit
 protocol, made in the same way, and row R11 is a case that the first review
@@ -445,5 +456,6 @@ the first run of release 1.0.1, row R21 in run ``e05``, row R22 in run
 ``e06``, row R23 in run ``e07``, row R24 in run ``s17``, row R25 in run
 ``s18``, rows R26 and R27 in directed cases of the bench after ``s18``,
 row R28 in run ``s20``, row R29 in run ``s21``, row R30 in directed cases
-of the bench after ``s21``, row R31 in the own checks of ``s21`` and rows
-R32 and R33 in directed cases of the bench after ``s23``.
+of the bench after ``s21``, row R31 in the own checks of ``s21``, rows
+R32 and R33 in directed cases of the bench after ``s23`` and row R34 in
+run ``s25``.

@@ -592,6 +592,17 @@ figure that rests on the register file's typical-only model is an estimate.
      - 
      - 
      - 
+   * - ``s25``
+     - both
+     - clean clone of ``5e6cf11``, brought to ``b360ef9`` for the top's ECO
+       stage; SIGNOFF PASS for the partition, top through its first ECO
+       round, stopped in the second
+     - +26.6 (partition, sign-off); +5.3 (top, round 1 routed)
+     - 0.0
+     - +7.0 (partition, sign-off); +7.3 (top, round 1 routed)
+     - 
+     - 0 misses (top, round 1 routed), 64 router markers left to the deck
+     - 8,089.4 (partition die)
 
 ``c01`` records each of the project's own checks failing on a bad input.
 The records are in this folder, one file a run, with the placement pictures
