@@ -114,11 +114,28 @@ whole grid before the router stopped on ``_12174_/A``, a pin that lost its
 access point. The stage then removed that cell's wires and routed again,
 so a first round costs about 60 minutes.
 
+The second round
+----------------
+
+The second round found the margins kept and centred the clock on the
+first round's extracted wires. Its first sweep brought the partitions'
+mean from 2.0 ps to 1.1 ps from the top's mean at the worse corner, in
+about 24 minutes, with SLVT flavours on two taps and two chains::
+
+    eco: centring sweep 1, clkbuf_partitions_tree_0_0_0 of u_part0/clk on BUFx6f_ASAP7_75t_SL, partitions on average 1.3 ps from the top's mean at the worse corner
+    eco: centring sweep 1, clkbuf_balance_116628 of u_part7/clk on BUFx4f_ASAP7_75t_SL, partitions on average 1.1 ps from the top's mean at the worse corner
+
+A knob takes about two minutes, since every size in three flavours is
+timed on the whole design, so three sweeps of the round's 12 knobs would
+take more than an hour.
+
 What is open
 ------------
 
-The run was stopped in the second round's session, so the later rounds,
-the layer stage, the top's sign-off and the own checks did not run on this
-build. The router's 64 markers are left to sign-off's DRC deck, which has
-not judged them. Whether the second round's centring brings the mean
-within the 1 ps at which the rounds stop is not known.
+The run was stopped in the second round's second sweep, so the later
+rounds, the layer stage, the top's sign-off and the own checks did not run
+on this build. The router's 64 markers are left to sign-off's DRC deck,
+which has not judged them. Whether the second round's centring brings the
+mean within the 0.5 ps at which the centring stops, and where the route
+then leaves it, is not known. The centring's run time needs a cheaper
+trial before three sweeps fit a round.
